@@ -1,0 +1,30 @@
+# Directory bank partition: sign-off configuration
+include = "signoff/dir_bank.limits.toml"
+design = "designs/dir_bank.json"
+
+[files]
+synth = "build/dir_bank/synth.v"
+def = "build/dir_bank/final.def"
+gds = "build/dir_bank/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dir_bank_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dir_bank_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the RTL ties the chain outputs low"

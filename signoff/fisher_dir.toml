@@ -1,0 +1,47 @@
+# Fisher-DIR slice top: sign-off configuration
+include = "signoff/fisher_dir.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/fisher_dir/synth.v"
+def = "build/fisher_dir/final.def"
+gds = "build/fisher_dir/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fisher_dir_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fisher_dir_shift.sdc"]
+
+[[macro]]
+name = "dir_bank"
+lef = "build/dir_bank/views/dir_bank.lef"
+gds = "build/dir_bank/final.gds"
+lib = { slow = "build/dir_bank/views/dir_bank_ss.lib", typical = "build/dir_bank/views/dir_bank_tt.lib", fast = "build/dir_bank/views/dir_bank_ff.lib" }
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "thermal_droop_sensor"
+lef = "views/thermal_droop_sensor.lef"
+lib = { slow = "views/thermal_droop_sensor_ss.lib", typical = "views/thermal_droop_sensor_tt.lib", fast = "views/thermal_droop_sensor_ff.lib" }
+model = ["tb/models/thermal_droop_sensor_model.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after global placement; the RTL ties the top's chain outputs low"
