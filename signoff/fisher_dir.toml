@@ -38,7 +38,7 @@ model = ["tb/models/fakeregfile_128x64.sv"]
 name = "thermal_droop_sensor"
 lef = "views/thermal_droop_sensor.lef"
 lib = { slow = "views/thermal_droop_sensor_ss.lib", typical = "views/thermal_droop_sensor_tt.lib", fast = "views/thermal_droop_sensor_ff.lib" }
-model = ["tb/models/thermal_droop_sensor_model.sv"]
+model = ["tb/models/sensor_model_pkg.sv", "tb/models/thermal_droop_sensor_model.sv"]
 
 [[inserted]]
 hold = { scan_en = 0 }
