@@ -28,3 +28,12 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement; the RTL ties the chain outputs low"
+
+# Port budgets of the partition, the same in all four placements
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.85]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+against = "mean"
