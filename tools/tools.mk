@@ -1,0 +1,79 @@
+# Tool commands and options
+
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQCHECK := eqcheck
+
+SYNTH_SCRIPT := tools/synth.tcl
+
+# Run synthesis of one level: $(call run_synth,BLOCK)
+# The settings reach tools/synth.tcl through the environment.
+define run_synth
+	@echo "synthesis: $(1)"
+	@mkdir -p $(BUILD)/$(1)
+	@env THREADS=$(THREADS) \
+	    SYNTH_VTS='$(VTS)' \
+	    SYNTH_MACROS='$(MACROS_$(1))' \
+	    SYNTH_BLOCK_LIBS='$(BLOCK_LIBS_$(1))' \
+	    SYNTH_INCLUDES='$(call design_includes,$(1))' \
+	    SYNTH_BLACKBOXES='$(BLACKBOXES_$(1))' \
+	    SYNTH_PARAMETERS='$(PARAMETERS_$(1))' \
+	    SYNTH_FILES='$(call design_files,$(1))' \
+	    SYNTH_SDC='$(SDC_$(1))' \
+	    $(SYNTH) --run-record $(BUILD)/$(1)/synth_record.json \
+	    $(SYNTH_SCRIPT) $(1) $(BUILD)/$(1) > $(BUILD)/$(1)/synth.log 2>&1 \
+	    || { tail -20 $(BUILD)/$(1)/synth.log; exit 1; }
+	@grep -E '^(cells|registers|area|worst slack|total negative slack) ' $(BUILD)/$(1)/synth_results.rpt
+endef
+
+# Warnings of a constraint that matches nothing
+PNR_UNMATCHED := \[WARNING STA-[0-9]+\] .*(not found|does nothing)
+
+# Run one layout script: $(call run_pnr,BLOCK,STAGE[,CORNER])
+# Stage scripts read BLOCK, BUILD_DIR and CORNER from the environment.
+define run_pnr
+	@echo "layout: $(1) $(2) $(3)"
+	@mkdir -p $(BUILD)/$(1)
+	@env BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) VTS='$(VTS)' MACROS='$(MACROS_$(1))' CORNER='$(3)' \
+	    $(PNR) -no_init -no_splash -exit -threads $(THREADS) \
+	    -log $(BUILD)/$(1)/$(2)$(if $(3),_$(3)).log flow/$(1)/$(2).tcl > /dev/null 2>&1 \
+	    || { tail -30 $(BUILD)/$(1)/$(2)$(if $(3),_$(3)).log; exit 1; }
+	@if grep -E '$(PNR_UNMATCHED)' $(BUILD)/$(1)/$(2)$(if $(3),_$(3)).log; then \
+	    echo "$(2): a constraint matches nothing"; rm -f $(BUILD)/$(1)/$(2).def; exit 1; fi
+	@grep -A8 '^$(2):$$' $(BUILD)/$(1)/$(2)$(if $(3),_$(3)).log || true
+endef
+
+# Tool versions for the run records
+tool_versions:
+	@$(SYNTH) --version
+	@$(PNR) --version
+	@$(SIM) --version
+	@$(EQCHECK) --version
+
+.PHONY: tool_versions
+
+EQCHECK_JOB := tools/eqcheck_job.yaml
+
+# Prove a layout netlist equal to the RTL: $(call run_eqcheck,BLOCK,STAGE)
+# The reference leaves out the scan outputs, and scan_en is held at 0.
+# The checker refuses paths through links and inputs in its working folder,
+# so it runs in the real folder with its inputs one level below.
+define run_eqcheck
+	@echo "eqcheck: $(1) $(2) against the RTL"
+	@rm -rf $(BUILD)/$(1)/eqcheck
+	@mkdir -p $(BUILD)/$(1)/eqcheck/ref $(BUILD)/$(1)/eqcheck/net
+	@$(SYNTH) ref --top $(1) $(addprefix --lib ,$(call kit_libs,$(1))) --remove-port scan_out \
+	    -o $(BUILD)/$(1)/eqcheck/ref/ref.v --findings $(BUILD)/$(1)/eqcheck/ref/findings.txt \
+	    $(call design_files,$(1)) > $(BUILD)/$(1)/eqcheck/ref.log 2>&1 \
+	    || { tail -5 $(BUILD)/$(1)/eqcheck/ref.log; exit 1; }
+	@cp $(BUILD)/$(1)/$(2)_noscan.v $(BUILD)/$(1)/eqcheck/net/net.v
+	@cp -r $(BUILD)/$(1)/synth_stages $(BUILD)/$(1)/eqcheck/stages
+	@sed -e 's|@TOP@|$(1)|g' \
+	    -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(call kit_libs,$(1)),'$(lib)'))|" \
+	    -e 's|@IGNORED@|$(patsubst %VT,TAPCELL_ASAP7_75t_%,$(firstword $(VTS)))|' \
+	    $(EQCHECK_JOB) > $(BUILD)/$(1)/eqcheck/job.yaml
+	@cd $$(realpath $(BUILD)/$(1)/eqcheck) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
+	    || { tail -5 $$(realpath $(BUILD)/$(1)/eqcheck)/eqcheck.log; exit 1; }
+	@grep -o 'Verdict: [A-Z-]* (exit [0-9])' $(BUILD)/$(1)/eqcheck/eqcheck.log
+endef
