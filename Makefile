@@ -1,0 +1,150 @@
+# Fisher-DIR build
+
+BUILD := build
+THREADS := 4
+VTS := LVT RVT SLVT
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE all model test synth-dir_bank synth-fisher_dir floorplan-dir_bank place-dir_bank clock-dir_bank views-dir_bank \
+        eqcheck-dir_bank check-floorplan-dir_bank check-floorplan-cases early-dir_bank
+
+all: place-dir_bank
+
+# Levels
+DESIGN_dir_bank := designs/dir_bank.json
+DESIGN_fisher_dir := design.json
+MACROS_dir_bank := fakeram_256x64 fakeram7_256x32
+MACROS_fisher_dir := fakeregfile_128x64
+BLACKBOXES_dir_bank :=
+BLACKBOXES_fisher_dir := dir_bank
+# Slow views of hardened blocks and black boxes that a level instantiates
+BLOCK_LIBS_dir_bank :=
+BLOCK_LIBS_fisher_dir ?=
+SDC_dir_bank := constraints/dir_bank_func.sdc
+SDC_fisher_dir ?= constraints/fisher_dir_func.sdc
+
+# Checks that make test runs, in order
+TEST_TARGETS := check-floorplan-cases place-dir_bank eqcheck-dir_bank check-floorplan-dir_bank early-dir_bank
+
+include tools/tools.mk
+-include flow/fisher_dir/top.mk
+
+# Read a list from a level's design description
+json_list = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]] or []))' \
+    $(DESIGN_$(1)) $(2) 2>/dev/null)
+design_files = $(call json_list,$(1),files)
+design_includes = $(call json_list,$(1),inc)
+
+# Slow-corner Liberty of the kit and of a level's macros
+kit_libs = $(shell printf '%s\n' 'source flow/common/platform.tcl' 'puts [corner_libs SS {$(VTS)}]' \
+    'foreach name {$(MACROS_$(1))} { puts [macro_lib $$name] }' | tclsh)
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# Rewrite a stamp only when the content of its inputs changes
+# A stage depends on its stamp, never on the inputs' dates.
+# $(call update_stamp,STAMP,FILES,WORDS)
+define update_stamp
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2) && echo '$(3)'; } > $(1).new || { rm -f $(1).new; exit 1; }
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "inputs of $(notdir $(1)) changed"; fi
+endef
+
+FLOW_COMMON := $(sort $(wildcard flow/common/*.tcl))
+
+# Synthesis of each level
+define synth_rules
+synth-$(1): $(BUILD)/$(1)/synth.v
+
+$(BUILD)/$(1)/synth.inputs: FORCE
+	@test -f $(DESIGN_$(1)) || { echo "synth-$(1): $(DESIGN_$(1)) is missing"; exit 1; }
+	@test -f $(SDC_$(1)) || { echo "synth-$(1): $(SDC_$(1)) is missing"; exit 1; }
+	$$(call update_stamp,$$@,$(DESIGN_$(1)) $$(call design_files,$(1)) $(SDC_$(1)) $(SYNTH_SCRIPT) \
+	    $(BLOCK_LIBS_$(1)) flow/common/platform.tcl tools/tools.mk,$(VTS) $(MACROS_$(1)) $(BLACKBOXES_$(1)) \
+	    $(PARAMETERS_$(1)) $(THREADS))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.inputs
+	$$(call run_synth,$(1))
+endef
+$(eval $(call synth_rules,dir_bank))
+$(eval $(call synth_rules,fisher_dir))
+
+# Bank layout stages
+BANK := $(BUILD)/dir_bank
+BANK_FLOW := flow/dir_bank/settings.tcl $(FLOW_COMMON) tools/tools.mk $(SDC_dir_bank)
+
+floorplan-dir_bank: $(BANK)/floorplan.def
+
+$(BANK)/floorplan.inputs: $(BANK)/synth.v FORCE
+	$(call update_stamp,$@,$(BANK)/synth.v flow/dir_bank/floorplan.tcl flow/dir_bank/pdn.tcl $(BANK_FLOW),$(VTS) $(MACROS_dir_bank) $(THREADS))
+
+$(BANK)/floorplan.def: $(BANK)/floorplan.inputs
+	$(call run_pnr,dir_bank,floorplan)
+
+place-dir_bank: $(BANK)/place.def
+
+$(BANK)/place.inputs: $(BANK)/floorplan.def FORCE
+	$(call update_stamp,$@,$(BANK)/floorplan.def flow/dir_bank/place.tcl $(BANK_FLOW),$(VTS) $(MACROS_dir_bank) $(THREADS))
+
+$(BANK)/place.def: $(BANK)/place.inputs
+	$(call run_pnr,dir_bank,place)
+
+clock-dir_bank: $(BANK)/clock.def
+
+$(BANK)/clock.inputs: $(BANK)/place.def FORCE
+	$(call update_stamp,$@,$(BANK)/place.def flow/dir_bank/clock.tcl $(BANK_FLOW),$(VTS) $(MACROS_dir_bank) $(THREADS))
+
+$(BANK)/clock.def: $(BANK)/clock.inputs
+	$(call run_pnr,dir_bank,clock)
+
+# Bank views for the top, one session a corner
+views-dir_bank: $(BANK)/views/dir_bank_ss.lib
+
+$(BANK)/views.inputs: $(BANK)/clock.def FORCE
+	$(call update_stamp,$@,$(BANK)/clock.def flow/dir_bank/views.tcl $(BANK_FLOW),$(VTS) $(MACROS_dir_bank) $(THREADS))
+
+$(BANK)/views/dir_bank_ss.lib: $(BANK)/views.inputs
+	$(call run_pnr,dir_bank,views,FF)
+	$(call run_pnr,dir_bank,views,TT)
+	$(call run_pnr,dir_bank,views,SS)
+
+# Equivalence of the placed bank with its RTL
+eqcheck-dir_bank: $(BANK)/place.def
+	$(call run_eqcheck,dir_bank,place)
+
+# Floorplan and scan targets of the placed bank
+check-floorplan-dir_bank: $(BANK)/place.def
+	python3 scripts/check_floorplan.py dir_bank --def $(BANK)/place.def
+
+# Show that the check rejects a bad bank floorplan
+BAD_BANK_FAILS := die width|pins on M5|way orientation|chain count
+check-floorplan-cases:
+	@mkdir -p $(BUILD)/flow
+	@if python3 scripts/check_floorplan.py dir_bank --def tests/cases/floorplan_bad_bank.def \
+	    > $(BUILD)/flow/floorplan_bad_bank.log; then \
+	    cat $(BUILD)/flow/floorplan_bad_bank.log; echo "check-floorplan-cases: the bad bank floorplan passed"; exit 1; fi
+	@found=$$(grep -cE '^FAIL ($(BAD_BANK_FAILS)):' $(BUILD)/flow/floorplan_bad_bank.log); \
+	    if [ "$$found" -ne 4 ]; then cat $(BUILD)/flow/floorplan_bad_bank.log; \
+	    echo "check-floorplan-cases: $$found of 4 expected failures"; exit 1; fi
+	@echo "check-floorplan-cases: the bad bank floorplan fails as expected"
+
+# Protocol models
+model:
+	$(MAKE) -C model
+
+# Constraints and taps of the placed bank at every mode and corner
+early-dir_bank: $(BANK)/place.def
+	signoff run signoff/dir_bank.toml --early $(BANK)/place.def --out $(BUILD)/flow/signoff-early-bank
+
+# Run every check, and go on past a failure
+test:
+	@passed=0; failed=0; \
+	for target in $(TEST_TARGETS); do \
+	    echo "test: $$target"; \
+	    if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "test: $$target failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
+
+FORCE:

@@ -1,0 +1,85 @@
+# Directory bank clock tree
+
+source flow/common/setup.tcl
+read_kit_libs {SS FF}
+read_db $build_dir/place.odb
+read_constraints
+set_layers
+
+# Estimate clock wires on M5
+# The kit's clock estimate has nearly three times M5's resistance.
+set_wire_rc -clock -layer $clock_wire_layer
+estimate_parasitics -placement
+
+# Take the SRAM clock pins off the tree
+# The tree builder would give the SRAMs a macro tree of their own that is
+# clocked earlier than the flops, and hold repair then pays for it.
+set block_db [ord::get_db_block]
+set sram_clocks {}
+foreach inst [$block_db getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    lappend sram_clocks [list $pin [$pin getNet]]
+    $pin disconnect
+}
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
+
+# Give each SRAM a copy of the nearest leaf buffer of the register tree
+# The copy is driven like the leaf, so the SRAM is clocked with the flops.
+set leaves {}
+foreach net [$block_db getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set flops 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} { incr flops }
+    }
+    if {$driver eq "" || $flops == 0} continue
+    if {![string match BUF* [[$driver getMaster] getName]]} continue
+    lappend leaves [list $driver {*}[$driver getLocation]]
+}
+if {$leaves eq ""} { error "clock: no leaf of the register tree found" }
+set index 0
+foreach entry $sram_clocks {
+    lassign $entry pin old_net
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    foreach leaf $leaves {
+        lassign $leaf driver leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < [lindex $best 1]} { set best [list $driver $distance] }
+    }
+    set leaf [lindex $best 0]
+    set copy [odb::dbInst_create $block_db [$leaf getMaster] clkbuf_sram_$index]
+    set net [odb::dbNet_create $block_db clknet_sram_$index]
+    $net setSigType CLOCK
+    [$copy findITerm A] connect [[$leaf findITerm A] getNet]
+    [$copy findITerm Y] connect $net
+    $pin connect $net
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    puts "clock: [[$pin getInst] getName] on a copy of [$leaf getName]"
+    incr index
+}
+detailed_placement
+
+# Time against the built tree
+set ::clock_tree_built 1
+read_sdc constraints/$block\_func.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup, then hold at both corners
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+check_stage clock
+save_stage clock
+report_stage clock
+report_clock_skew > $build_dir/clock_skew.rpt
+report_clock_latency > $build_dir/clock_latency.rpt

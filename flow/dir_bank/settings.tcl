@@ -1,0 +1,40 @@
+# Directory bank settings
+
+# Floorplan
+# The core holds two rows of ways and a strip of logic above them. Its
+# width follows from the synthesized area.
+set core_utilization 0.64
+set core_height 89.64
+set core_margin 1.08
+set way_master fakeram_256x64
+set lru_master fakeram7_256x32
+set way_channel 14.0
+set way_pair_gap 2.16
+set inner_channel 14.0
+set macro_halo 1.08
+set tap_distance 25
+
+# Pins
+# Bank pins stay on M5 tracks in every copy, so the die width is an odd
+# number of half pitches.
+set pin_layer M5
+set pin_track_pitch 0.048
+set pin_track_offset 0.012
+set pin_length 0.288
+set pin_step_tracks 3
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M6
+
+# Placement
+set place_density 0.62
+set scan_chains 4
+set scan_column_width 10.0
+
+# Clock tree
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 25
+set clock_wire_layer M5
+set hold_margin 10
