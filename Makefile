@@ -148,3 +148,17 @@ test:
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
 FORCE:
+
+# Four-state reset check of each level's RTL
+.PHONY: xcheck xcheck-dir_bank xcheck-fisher_dir xcheck-cases scan-check-cases
+xcheck: xcheck-dir_bank xcheck-fisher_dir
+xcheck-dir_bank xcheck-fisher_dir: xcheck-%:
+	python3 scripts/xcheck.py $*
+
+# Show that the reset check rejects a lost reset
+xcheck-cases:
+	sh tb/xcheck/run_lost_reset.sh
+
+# Show that the scan check rejects a broken chain
+scan-check-cases:
+	sh scripts/scan_shift_cases.sh

@@ -25,8 +25,26 @@ foreach inst [$block_db getInsts] {
 
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 
-# Give each SRAM a copy of the nearest leaf buffer of the register tree
-# The copy is driven like the leaf, so the SRAM is clocked with the flops.
+# Tell whether a tree buffer is fed from the clock port without a gate
+# The SRAMs must be clocked during the reset sweep, when the stage gates are closed.
+proc ungated_leaf {inst} {
+    while {1} {
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} { return 0 }
+        if {[llength [$net getBTerms]] > 0} { return 1 }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+        if {$driver eq ""} { return 0 }
+        if {![string match BUF* [[$driver getMaster] getName]]} { return 0 }
+        set inst $driver
+    }
+}
+
+# Give each SRAM a copy of the nearest ungated buffer of the register tree
+# Buffers that feed the stage clock gates count, so the SRAMs are clocked
+# from next to their own logic, a gate delay ahead of the gated flops.
 set leaves {}
 foreach net [$block_db getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -35,12 +53,14 @@ foreach net [$block_db getNets] {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
         if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} { incr flops }
+        if {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} { incr flops }
     }
     if {$driver eq "" || $flops == 0} continue
     if {![string match BUF* [[$driver getMaster] getName]]} continue
+    if {![ungated_leaf $driver]} continue
     lappend leaves [list $driver {*}[$driver getLocation]]
 }
-if {$leaves eq ""} { error "clock: no leaf of the register tree found" }
+if {$leaves eq ""} { error "clock: no ungated leaf of the register tree found" }
 set index 0
 foreach entry $sram_clocks {
     lassign $entry pin old_net
