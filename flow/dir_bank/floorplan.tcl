@@ -40,6 +40,12 @@ if {$macro_width > $core_width} {
 set half_pitches [expr {int(ceil(($core_width + 2 * $core_margin - $pin_track_pitch / 2) / $pin_track_pitch))}]
 set die_width [expr {$half_pitches * $pin_track_pitch + $pin_track_pitch / 2}]
 set die_height [expr {$core_height + 2 * $core_margin}]
+
+# Widen the die to the width that the top's outline gives each bank
+if {$die_width > $top_bank_width} {
+    error [format "floorplan: the bank needs %.3f um, more than the top's %.3f um" $die_width $top_bank_width]
+}
+set die_width $top_bank_width
 puts [format "floorplan: %.1f um2 of cells and macros, die %.3f x %.3f um" $area $die_width $die_height]
 initialize_floorplan -site $site_name \
     -die_area [list 0 0 $die_width $die_height] \

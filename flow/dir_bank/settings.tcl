@@ -14,6 +14,11 @@ set inner_channel 14.0
 set macro_halo 1.08
 set tap_distance 25
 
+# Bank width in the top
+# Two banks and the 10.104 um channel span the slice, whose 1.2:1 outline at
+# 52% counted flat leaves a 48 um band; 0.048 x 2,790 + 0.024 um.
+set top_bank_width 133.944
+
 # Pins
 # Bank pins stay on M5 tracks in every copy, so the die width is an odd
 # number of half pitches.
@@ -26,6 +31,13 @@ set pin_step_tracks 3
 # Routing
 set min_routing_layer M2
 set max_routing_layer M6
+set clock_min_routing_layer M4
+
+# Global route room kept back per layer
+# M2 keeps the most for pin access. M6 already loses a third of its tracks
+# to the straps, so it keeps the least.
+set route_adjustments {M2 0.4 M3 0.3 M4 0.2 M5 0.2 M6 0.15}
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # Placement
 set place_density 0.62
