@@ -99,3 +99,14 @@ named in the first column.
      - not routed
      - 4,969
      - 23,271
+   * - `top-place-1 <top-place-1.rst>`_
+     - 2026-12-20
+     - uncommitted
+     - ``fisher_dir`` global route by the make targets and the design description, RTL of 15:06, band 48.1 um
+     - +42.3 (outline views)
+     - 0
+     - +24.9 (SS)
+     - 4 edges
+     - not routed
+     - 4,980
+     - 23,464
