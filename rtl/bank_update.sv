@@ -140,7 +140,7 @@ module bank_update
 
   assign removed_vector = !hit_entry.format && quadrant == requester[5:4] ? vector & ~requester_onehot : vector;
 
-  // Build the entry that the requester owns alone
+  // Build the entry that the requester owns alone, keeping cluster format
   entry_t owned_entry;
 
   always_comb begin
@@ -149,6 +149,10 @@ module bank_update
     owned_entry.state = ST_EM;
     owned_entry.owner = requester;
     owned_entry.sharers = {requester[5:4], requester_onehot};
+    if (hit && hit_entry.format) begin
+      owned_entry.format = 1'b1;
+      owned_entry.sharers = {2'b00, requester_cluster};
+    end
   end
 
   // Decide action and new entry

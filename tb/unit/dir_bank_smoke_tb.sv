@@ -408,7 +408,7 @@ module dir_bank_smoke_tb;
     idle(5);
     issue(KIND_UNBLOCK, OP_GETS, 0, 3, 27'h111, 0, outcome("unblock", ACT_NONE));
     idle(5);
-    request(OP_GETS, 9, 3, 27'h111, with_sharers(outcome("GetS by sole owner", ACT_GRANT_E), 1'b0, exact(9)));
+    request(OP_GETS, 9, 3, 27'h111, with_sharers(outcome("GetS by owner under a cluster bit", ACT_INV_GRANT_E), 1'b1, 18'h00004));
     drain();
 
     // Same set at a gap of two
