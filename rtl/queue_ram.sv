@@ -23,8 +23,21 @@ module queue_ram (
 
 `ifndef SYNTHESIS
   // Check that no edge reads the word it writes, because the macro leaves that read undefined
+  // Checking starts at the first idle edge, which reset brings, because state before reset is arbitrary.
+  logic checking;
+
+  initial begin
+    checking = 1'b0;
+  end
+
   always @(posedge clk) begin
-    if (read_enable === 1'b1 && write_enable === 1'b1 && read_address == write_address) begin
+    if (read_enable === 1'b0 && write_enable === 1'b0) begin
+      checking <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (checking && read_enable === 1'b1 && write_enable === 1'b1 && read_address == write_address) begin
       $error("queue_ram: read and write of address %0d on one edge", read_address);
     end
   end
