@@ -1,0 +1,1640 @@
+// Fisher-DIR slice testbench
+`timescale 1ns/1ps
+module fisher_dir_tb;
+
+  import ref_model_pkg::*;
+
+  // Clocks and resets
+  real period_ns;
+  logic clk = 1'b0;
+  logic pclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic presetn = 1'b0;
+
+  // Slice ports
+  logic req_valid = 1'b0;
+  logic [63:0] req_data = '0;
+  logic req_credit;
+  logic ack_valid = 1'b0;
+  logic [15:0] ack_data = '0;
+  logic ack_credit;
+  logic egr_valid;
+  logic [63:0] egr_message;
+  logic [63:0] egr_mask;
+  logic egr_credit = 1'b0;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic err_irq;
+  logic [287:0] pt_w2e_in = '0;
+  logic [287:0] pt_w2e_out;
+  logic [287:0] pt_e2w_in = '0;
+  logic [287:0] pt_e2w_out;
+  logic scan_en = 1'b0;
+  logic [23:0] scan_in = '0;
+  logic [23:0] scan_out;
+
+  fisher_dir dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .pclk(pclk),
+    .presetn(presetn),
+    .req_valid(req_valid),
+    .req_data(req_data),
+    .req_credit(req_credit),
+    .ack_valid(ack_valid),
+    .ack_data(ack_data),
+    .ack_credit(ack_credit),
+    .egr_valid(egr_valid),
+    .egr_message(egr_message),
+    .egr_mask(egr_mask),
+    .egr_credit(egr_credit),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr),
+    .err_irq(err_irq),
+    .pt_w2e_in(pt_w2e_in),
+    .pt_w2e_out(pt_w2e_out),
+    .pt_e2w_in(pt_e2w_in),
+    .pt_e2w_out(pt_e2w_out),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Read the test selection
+  string test_name;
+  int seed;
+  directory_model model;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.25;
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    model = new();
+    model.verbose = $test$plusargs("verbose");
+  end
+
+  // Generate clocks
+  initial begin
+    #0.1;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    #3.3;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  // Stop a run that hangs
+  longint watchdog_cycles = 100000;
+
+  initial begin
+    #1;
+    while (now < watchdog_cycles) #(period_ns * 1000.0);
+    model.fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
+    $display("BENCH FAIL watchdog");
+    $finish;
+  end
+
+  // Mesh model: request sender, acknowledgment sender, egress receiver
+
+  typedef struct {
+    bit [63:0] data;
+    bit timed;
+  } outgoing_t;
+
+  typedef struct {
+    int number;
+    bit [5:0] core;
+    longint ready_edge;
+    bit stray;
+  } ack_t;
+
+  longint now = 0;
+  bit core_in_reset = 1'b1;
+  longint reset_fall_edge = 0;
+  longint reset_rise_edge = 0;
+  bit reset_seen = 1'b0;
+
+  // Request side
+  outgoing_t send_queue [$];
+  int req_credits = 0;
+  longint req_credits_returned = 0;
+  longint requests_sent = 0;
+  bit first_req_credit = 1'b0;
+  longint first_req_credit_edge = -1;
+  longint accepted_total = 0;
+  int expected_drop_request = 0;
+
+  // Acknowledgment side
+  ack_t ack_queue [$];
+  int ack_credits = 0;
+  longint ack_credits_returned = 0;
+  longint acks_sent = 0;
+  bit first_ack_credit = 1'b0;
+  longint first_ack_credit_edge = -1;
+  bit hold_acks = 1'b0;
+  int ack_delay_min = 1;
+  int ack_delay_max = 1;
+  int expected_drop_ack = 0;
+  longint ack_cycles_total = 0;
+  longint last_ack_edge = -1;
+
+  // Egress side
+  int mesh_depth = 64;
+  int early_pulses = 0;
+  int extra_pulses = 0;
+  int expected_drop_credit = 0;
+  int credit_pulses_due = 0;
+  bit egress_enabled = 1'b0;
+  bit hold_egress = 1'b0;
+  int free_delay_min = 0;
+  int free_delay_max = 0;
+  longint free_edges [$];
+  longint pulse_edges [$];
+  longint pulses_counted = 0;
+  longint pulses_mature = 0;
+  longint messages_received = 0;
+  longint last_message_edge = -1;
+  int held_entries = 0;
+
+  // Passthrough history
+  logic [287:0] w2e_history [4];
+  logic [287:0] e2w_history [4];
+  int pass_filled = 0;
+  bit [3:0] pass_delay_ok = 4'b1111;
+  longint pass_checks = 0;
+
+  function automatic int pick(int low, int high);
+    if (high <= low) return low;
+    return low + int'($urandom_range(high - low));
+  endfunction
+
+  function automatic void mesh_reset();
+    send_queue.delete();
+    req_credits = 0;
+    req_credits_returned = 0;
+    requests_sent = 0;
+    first_req_credit = 1'b0;
+    first_req_credit_edge = -1;
+    ack_queue.delete();
+    ack_credits = 0;
+    ack_credits_returned = 0;
+    acks_sent = 0;
+    first_ack_credit = 1'b0;
+    first_ack_credit_edge = -1;
+    credit_pulses_due = 0;
+    egress_enabled = 1'b0;
+    free_edges.delete();
+    pulse_edges.delete();
+    pulses_counted = 0;
+    pulses_mature = 0;
+    messages_received = 0;
+    held_entries = 0;
+    expected_drop_ack = 0;
+    expected_drop_credit = 0;
+    expected_drop_request = 0;
+    model.reset();
+  endfunction
+
+  // Schedule the acknowledgments that the cores owe for one message
+  function automatic void schedule_acks(message_t m);
+    ack_t a;
+    a.number = int'(m.txn);
+    a.stray = 1'b0;
+    if (m.kind == MSG_INV) begin
+      for (int c = 0; c < 64; c++) begin
+        if (m.mask[c]) begin
+          a.core = 6'(c);
+          a.ready_edge = now + pick(ack_delay_min, ack_delay_max);
+          ack_queue.push_back(a);
+        end
+      end
+    end else if (m.kind == MSG_FWD_GETS || m.kind == MSG_FWD_GETX) begin
+      a.core = m.requester;
+      a.ready_edge = now + pick(ack_delay_min, ack_delay_max) + 2;
+      ack_queue.push_back(a);
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    message_t m;
+    bit sent;
+    now++;
+
+    // Reset the mesh port logic with the slice
+    if (!rst_n) begin
+      if (!core_in_reset) begin
+        reset_fall_edge = now;
+        mesh_reset();
+      end
+      core_in_reset = 1'b1;
+      req_valid <= 1'b0;
+      ack_valid <= 1'b0;
+      if (early_pulses > 0 && now % 8 == 0) begin
+        egr_credit <= 1'b1;
+        early_pulses--;
+      end else begin
+        egr_credit <= 1'b0;
+      end
+      if (reset_seen && now > reset_fall_edge + 4) begin
+        if (egr_valid !== 1'b0 || req_credit !== 1'b0 || ack_credit !== 1'b0) begin
+          model.fail($sformatf("outputs active during rst_n: egr_valid %b req_credit %b ack_credit %b", egr_valid,
+                               req_credit, ack_credit));
+        end
+      end
+    end else begin
+      if (core_in_reset) begin
+        reset_rise_edge = now;
+        reset_seen = 1'b1;
+      end
+      core_in_reset = 1'b0;
+
+      // Check control outputs and idle data
+      if ($isunknown({egr_valid, req_credit, ack_credit})) begin
+        model.fail($sformatf("unknown control output: egr_valid %b req_credit %b ack_credit %b", egr_valid,
+                             req_credit, ack_credit));
+      end
+      if (egr_valid !== 1'b1 && (egr_message !== '0 || egr_mask !== '0)) begin
+        model.fail($sformatf("egr_message %h egr_mask %h not zero while egr_valid is low", egr_message, egr_mask));
+      end
+
+      // Count request credits
+      if (req_credit === 1'b1) begin
+        if (!first_req_credit) begin
+          first_req_credit = 1'b1;
+          first_req_credit_edge = now - 1;
+          egress_enabled = 1'b1;
+          credit_pulses_due += mesh_depth;
+          if (now - 1 - reset_rise_edge < 512) begin
+            model.fail($sformatf("first request credit %0d cycles after rst_n, before the 512-cycle sweep",
+                                 now - 1 - reset_rise_edge));
+          end
+        end
+        req_credits++;
+        req_credits_returned++;
+        if (req_credits_returned - requests_sent > 128) begin
+          model.fail($sformatf("slice returned %0d request credits for %0d requests: more than 128 outstanding",
+                               req_credits_returned, requests_sent));
+        end
+      end
+
+      // Count acknowledgment credits
+      if (ack_credit === 1'b1) begin
+        if (!first_ack_credit) begin
+          first_ack_credit = 1'b1;
+          first_ack_credit_edge = now - 1;
+          if (!first_req_credit) model.fail("acknowledgment credit before the first request credit");
+        end
+        ack_credits++;
+        ack_credits_returned++;
+        if (ack_credits_returned > 8) model.acks_taken(ack_credits_returned - 8, now - 1);
+        if (ack_credits_returned - acks_sent > 8) begin
+          model.fail($sformatf("slice returned %0d acknowledgment credits for %0d acknowledgments",
+                               ack_credits_returned, acks_sent));
+        end
+      end
+
+      // Receive egress messages
+      while (pulse_edges.size() > 0 && pulse_edges[0] <= now - 2) begin
+        void'(pulse_edges.pop_front());
+        pulses_mature++;
+      end
+      if (egr_valid === 1'b1) begin
+        m.kind = egr_message[2:0];
+        m.txn = egr_message[7:3];
+        m.requester = egr_message[13:8];
+        m.line = egr_message[55:14];
+        m.mask = egr_mask;
+        last_message_edge = now - 1;
+        if (!first_req_credit) model.fail($sformatf("message before any request after reset: %s", message_text(m)));
+        if (messages_received >= pulses_mature) begin
+          model.fail($sformatf("message without an egress credit (%0d received, %0d credits): %s",
+                               messages_received, pulses_mature, message_text(m)));
+        end
+        if (egr_message[63:56] != 0) model.fail($sformatf("reserved message bits set: %h", egr_message));
+        if (model.verbose) $display("[%0d] egress %s", now - 1, message_text(m));
+        messages_received++;
+        model.observe(m, now - 1);
+        schedule_acks(m);
+        if (hold_egress) held_entries++;
+        else free_edges.push_back(now + pick(free_delay_min, free_delay_max));
+      end
+
+      // Free mesh buffer entries and return egress credits
+      if (!hold_egress && held_entries > 0) begin
+        for (int i = 0; i < held_entries; i++) free_edges.push_back(now + pick(free_delay_min, free_delay_max));
+        held_entries = 0;
+      end
+      for (int i = free_edges.size() - 1; i >= 0; i--) begin
+        if (free_edges[i] <= now) begin
+          credit_pulses_due++;
+          free_edges.delete(i);
+        end
+      end
+      if (!egress_enabled && early_pulses > 0 && now % 8 == 0) begin
+        egr_credit <= 1'b1;
+        early_pulses--;
+      end else if (egress_enabled && credit_pulses_due > 0) begin
+        egr_credit <= 1'b1;
+        credit_pulses_due--;
+        pulses_counted++;
+        pulse_edges.push_back(now);
+      end else if (egress_enabled && extra_pulses > 0) begin
+        egr_credit <= 1'b1;
+        extra_pulses--;
+        if (pulses_counted - messages_received >= 64) begin
+          expected_drop_credit++;
+        end else begin
+          pulses_counted++;
+          pulse_edges.push_back(now);
+        end
+      end else begin
+        egr_credit <= 1'b0;
+      end
+
+      // Send a request
+      sent = 1'b0;
+      if (send_queue.size() > 0 && req_credits > 0) begin
+        outgoing_t o;
+        request_t r;
+        o = send_queue.pop_front();
+        req_valid <= 1'b1;
+        req_data <= o.data;
+        req_credits--;
+        requests_sent++;
+        accepted_total++;
+        sent = 1'b1;
+        if (o.data[1:0] == REQ_RESERVED) begin
+          expected_drop_request++;
+        end else begin
+          r.id = int'(accepted_total);
+          r.opcode = o.data[1:0];
+          r.requester = o.data[7:2];
+          r.line = o.data[49:8];
+          r.accept_edge = now + 1;
+          r.timed = o.timed;
+          model.accept(r);
+        end
+      end
+      if (!sent) begin
+        req_valid <= 1'b0;
+        req_data <= {$urandom, $urandom};
+      end
+
+      // Send an acknowledgment
+      sent = 1'b0;
+      if (!hold_acks && ack_credits > 0) begin
+        foreach (ack_queue[i]) begin
+          if (ack_queue[i].ready_edge <= now) begin
+            ack_t a;
+            a = ack_queue[i];
+            ack_queue.delete(i);
+            ack_valid <= 1'b1;
+            ack_data <= {5'd0, a.core, 5'(a.number)};
+            ack_credits--;
+            acks_sent++;
+            ack_cycles_total++;
+            last_ack_edge = now + 1;
+            if (model.verbose) $display("[%0d] ack txn %0d core %0d%s", now + 1, a.number, a.core, a.stray ? " (stray)" : "");
+            if (a.stray) expected_drop_ack++;
+            else model.ack_sent(a.number, now + 1, acks_sent);
+            sent = 1'b1;
+            break;
+          end
+        end
+      end
+      if (!sent) begin
+        ack_valid <= 1'b0;
+        ack_data <= 16'($urandom);
+      end
+    end
+  end
+
+  // Drive and check the pass-through in both directions
+  always @(posedge clk) begin
+    if (pass_filled >= 4) begin
+      for (int d = 1; d <= 3; d++) begin
+        if (pt_w2e_out !== w2e_history[d - 1] || pt_e2w_out !== e2w_history[d - 1]) pass_delay_ok[d] = 1'b0;
+      end
+      pass_checks++;
+    end
+    for (int i = 3; i > 0; i--) begin
+      w2e_history[i] = w2e_history[i - 1];
+      e2w_history[i] = e2w_history[i - 1];
+    end
+    w2e_history[0] = pt_w2e_in;
+    e2w_history[0] = pt_e2w_in;
+    if (pass_filled < 4) pass_filled++;
+    pt_w2e_in <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    pt_e2w_in <= {$urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom, $urandom};
+    scan_in <= 24'($urandom);
+  end
+
+  // The output sampled at an edge holds the input sampled two edges before
+  function automatic int passthrough_cycles();
+    if (pass_checks < 100) return -1;
+    if (pass_delay_ok[2] && !pass_delay_ok[1] && !pass_delay_ok[3]) return 2;
+    if (pass_delay_ok[1]) return 1;
+    if (pass_delay_ok[3]) return 3;
+    return -1;
+  endfunction
+
+  // APB side checks
+  longint apb_reset_rise = 0;
+  bit apb_in_reset = 1'b1;
+
+  int apb_reset_cycles = 0;
+
+  always @(posedge pclk) begin
+    if (!presetn) begin
+      apb_in_reset = 1'b1;
+      apb_reset_cycles++;
+      if (apb_reset_rise > 0 && apb_reset_cycles > 3 && apb_pready === 1'b1) begin
+        model.fail("apb_pready high while the APB interface is in reset");
+      end
+    end else begin
+      apb_reset_cycles = 0;
+      if (apb_in_reset) apb_reset_rise = now;
+      apb_in_reset = 1'b0;
+      if ($isunknown({apb_pready, err_irq})) begin
+        model.fail($sformatf("unknown APB output: pready %b err_irq %b", apb_pready, err_irq));
+      end
+    end
+  end
+
+  // APB master
+
+  bit apb_abort = 1'b0;
+
+  task automatic apb_access(input bit write, input bit [11:0] address, input bit [31:0] wdata,
+                            output bit [31:0] rdata, output bit slverr, output bit completed);
+    int waited = 0;
+    completed = 1'b0;
+    rdata = '0;
+    slverr = 1'b0;
+    @(posedge pclk);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= wdata;
+    @(posedge pclk);
+    apb_penable <= 1'b1;
+    forever begin
+      @(posedge pclk);
+      if (apb_abort || !presetn) break;
+      if (apb_pready === 1'b1) begin
+        if ($isunknown(apb_pslverr) || (!write && $isunknown(apb_prdata))) begin
+          model.fail($sformatf("APB %s %03h: unknown response", write ? "write" : "read", address));
+        end
+        rdata = apb_prdata;
+        slverr = apb_pslverr;
+        completed = 1'b1;
+        break;
+      end
+      waited++;
+      if (waited > 4000) begin
+        model.fail($sformatf("APB %s %03h: no pready after %0d pclk cycles", write ? "write" : "read", address,
+                             waited));
+        break;
+      end
+    end
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_pwrite <= 1'b0;
+  endtask
+
+  task automatic apb_write(input bit [11:0] address, input bit [31:0] value, input bit expect_error = 1'b0);
+    bit [31:0] rdata;
+    bit slverr;
+    bit completed;
+    apb_access(1'b1, address, value, rdata, slverr, completed);
+    if (completed && slverr != expect_error) begin
+      model.fail($sformatf("APB write %03h = %08h: pslverr %b, expected %b", address, value, slverr, expect_error));
+    end
+  endtask
+
+  task automatic apb_read(input bit [11:0] address, output bit [31:0] value, input bit expect_error = 1'b0);
+    bit slverr;
+    bit completed;
+    apb_access(1'b0, address, '0, value, slverr, completed);
+    if (completed && slverr != expect_error) begin
+      model.fail($sformatf("APB read %03h: pslverr %b, expected %b", address, slverr, expect_error));
+    end
+  endtask
+
+  task automatic apb_expect(input bit [11:0] address, input bit [31:0] expected, input bit [31:0] mask = '1);
+    bit [31:0] value;
+    apb_read(address, value);
+    if ((value & mask) !== (expected & mask)) begin
+      model.fail($sformatf("register %03h reads %08h, expected %08h (mask %08h)", address, value, expected, mask));
+    end
+  endtask
+
+  // Sequencing helpers
+
+  task automatic cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  task automatic send(bit [1:0] opcode, bit [5:0] core, bit [41:0] line, bit timed = 1'b0);
+    outgoing_t o;
+    o.data = make_request(opcode, core, line, 14'($urandom));
+    o.timed = timed;
+    send_queue.push_back(o);
+  endtask
+
+  function automatic bit [41:0] line_at(int bank, int set_index, int tag);
+    return make_line(27'(tag), set_index, bank, 5'($urandom));
+  endfunction
+
+  // Wait until every request is answered, every acknowledgment sent and the slice is quiet
+  task automatic wait_idle(int quiet = 40, longint limit = 60000);
+    longint start = now;
+    forever begin
+      @(posedge clk);
+      if (send_queue.size() == 0 && model.outstanding() == 0 && (hold_acks || ack_queue.size() == 0) &&
+          now - last_message_edge > quiet && now - last_ack_edge > quiet) break;
+      if (now - start > limit) begin
+        model.fail($sformatf("slice not idle after %0d cycles: %0d to send, %0d unanswered, %0d acks queued",
+                             limit, send_queue.size(), model.outstanding(), ack_queue.size()));
+        break;
+      end
+    end
+    model.settle();
+  endtask
+
+  // Bring both domains out of reset and wait for every credit
+  task automatic start_up();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #60;
+    rst_n = 1'b1;
+    #3.1;
+    presetn = 1'b1;
+    wait_ready();
+  endtask
+
+  task automatic wait_ready();
+    longint start = now;
+    while (req_credits < 128 || ack_credits < 8) begin
+      @(posedge clk);
+      if (now - start > 3000) begin
+        model.fail($sformatf("only %0d request and %0d acknowledgment credits 3000 cycles after reset",
+                             req_credits, ack_credits));
+        break;
+      end
+    end
+    cycles(4);
+  endtask
+
+  task automatic core_reset(real low_ns = 50.0);
+    #(0.37 + 0.1 * $urandom_range(9));
+    rst_n = 1'b0;
+    #(low_ns);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic apb_reset(real low_ns = 45.0);
+    #(1.3 + 0.7 * $urandom_range(9));
+    presetn = 1'b0;
+    #(low_ns);
+    presetn = 1'b1;
+  endtask
+
+  // Shared with the given holders; the first two set up the owner and the copy
+  task automatic make_shared(bit [41:0] lines [$], bit [5:0] holders [$]);
+    foreach (lines[i]) send(REQ_GETS, holders[0], lines[i]);
+    wait_idle();
+    foreach (lines[i]) send(REQ_GETS, holders[1], lines[i]);
+    wait_idle();
+    foreach (lines[i]) send(REQ_PUTM, holders[0], lines[i]);
+    wait_idle();
+    for (int h = 2; h < holders.size(); h++) begin
+      foreach (lines[i]) send(REQ_GETS, holders[h], lines[i]);
+    end
+    wait_idle();
+  endtask
+
+  task automatic check_counters(string where);
+    apb_expect(REG_DROP_ACK, 32'(expected_drop_ack), 32'hFFFF);
+    apb_expect(REG_DROP_CREDIT, 32'(expected_drop_credit), 32'hFFFF);
+    apb_expect(REG_DROP_REQUEST, 32'(expected_drop_request), 32'hFFFF);
+    apb_expect(REG_ERR_LRU, 0, 32'hFFFF);
+    $display("[%0d] %s: drop and error counters checked", now, where);
+  endtask
+
+  // Probe every resident line with a write, so the directory's holders show in its messages
+  task automatic probe_all(bit [5:0] core);
+    bit [41:0] lines [$];
+    model.resident_lines(lines);
+    foreach (lines[i]) begin
+      lines[i][4:0] = 5'($urandom);
+      send(REQ_GETX, core, lines[i]);
+    end
+    wait_idle(60, 200000);
+    $display("[%0d] probed %0d resident lines", now, lines.size());
+  endtask
+
+  // Random requests over a few sets and lines
+  bit [41:0] random_lines [$];
+  bit [5:0] random_cores [$];
+  bit traffic_on = 1'b0;
+  int resend_percent = 50;
+
+  task automatic random_pool(int sets_per_bank, int tags_per_set);
+    random_lines.delete();
+    random_cores.delete();
+    for (int b = 0; b < 4; b++) begin
+      for (int s = 0; s < sets_per_bank; s++) begin
+        int set_index = (s * 37 + b * 11 + seed) % 256;
+        for (int t = 0; t < tags_per_set; t++) random_lines.push_back(line_at(b, set_index, 1000 + t * 3 + s));
+      end
+    end
+    for (int c = 0; c < 10; c++) random_cores.push_back(6'((c * 7 + seed * 13) % 64));
+  endtask
+
+  task automatic random_request();
+    bit [41:0] line = random_lines[$urandom_range(random_lines.size() - 1)];
+    bit [5:0] core = random_cores[$urandom_range(random_cores.size() - 1)];
+    int roll = pick(1, 100);
+    entry_t e;
+
+    // Keep clear of sets whose unblock may be racing, so the model can follow which way was freed
+    for (int i = 0; i < 8 && model.recently_acknowledged(line, now, 24); i++) begin
+      line = random_lines[$urandom_range(random_lines.size() - 1)];
+    end
+    line[4:0] = 5'($urandom);
+    if (model.retried.size() > 0 && pick(1, 100) <= resend_percent) begin
+      request_t r = model.retried.pop_front();
+      if (!model.recently_acknowledged(r.line, now, 24)) begin
+        send(r.opcode, r.requester, r.line);
+        return;
+      end
+      model.retried.push_back(r);
+    end
+    if (roll <= 45) begin
+      send(REQ_GETS, core, line);
+    end else if (roll <= 80) begin
+      send(REQ_GETX, core, line);
+    end else begin
+      e = model.entry_of(line);
+      if ((e.state == STATE_EM || e.state == STATE_O) && pick(1, 100) <= 80) core = e.owner;
+      send(REQ_PUTM, core, line);
+    end
+  endtask
+
+  task automatic random_traffic(int count, int max_gap);
+    for (int i = 0; i < count && traffic_on; i++) begin
+      random_request();
+      if (max_gap > 0) cycles(pick(0, max_gap));
+      while (send_queue.size() > 2 || model.outstanding() > 6) cycles(1);
+    end
+  endtask
+
+  // Tests
+
+  // Sustained requests, then sustained acknowledgments
+  task automatic test_workload();
+    bit [41:0] resident [4][$];
+    bit [41:0] lines [$];
+    bit [41:0] shared [$];
+    bit [5:0] holders [$];
+    longint window_start;
+    longint window_end;
+    longint count_start;
+    longint figure;
+
+    start_up();
+    $display("[%0d] workload: setting up resident shared lines", now);
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 0; k < 16; k++) begin
+        resident[b].push_back(line_at(b, k * 13 + 1, 200 + k));
+        lines.push_back(resident[b][k]);
+      end
+    end
+    holders = {6'd1, 6'd2};
+    make_shared(lines, holders);
+
+    // Run the request phase
+    $display("[%0d] workload: request phase", now);
+    for (int i = 0; i < 3200; i++) begin
+      bit [41:0] line = resident[i % 4][$urandom_range(15)];
+      line[4:0] = 5'($urandom);
+      send(REQ_GETS, 6'(pick(0, 15)), line);
+    end
+    cycles(400);
+    window_start = now;
+    count_start = accepted_total;
+    cycles(2000);
+    window_end = now;
+    figure = (accepted_total - count_start) * 1000 / (window_end - window_start);
+    $display("FIGURE requests_per_kcycle %0d", figure);
+    if (figure < 990) model.fail($sformatf("request rate %0d per 1000 cycles, goal 990", figure));
+    wait_idle();
+
+    // Share lines in cluster format over four quadrants
+    $display("[%0d] workload: setting up cluster-format lines", now);
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 0; k < 48; k++) shared.push_back(line_at(b, k * 5 + 3, 700 + k));
+    end
+    holders = {6'd0, 6'd16, 6'd32, 6'd48};
+    make_shared(shared, holders);
+    foreach (shared[i]) begin
+      entry_t e = model.entry_of(shared[i]);
+      if (!e.format || popcount64(expand_holders(e.format, e.sharers)) < 8) begin
+        model.fail($sformatf("workload line %011h is not shared in cluster format over eight cores", shared[i]));
+      end
+    end
+    $display("[%0d] workload: acknowledgment phase", now);
+    ack_delay_min = 0;
+    ack_delay_max = 0;
+    foreach (shared[i]) send(REQ_GETX, 6'd60, shared[i]);
+    while (ack_cycles_total == 0 || now - last_ack_edge > 1) cycles(1);
+    ack_delay_min = 0;
+    cycles(200);
+    window_start = now;
+    count_start = ack_cycles_total;
+    cycles(2000);
+    window_end = now;
+    figure = (ack_cycles_total - count_start) * 1000 / (window_end - window_start);
+    $display("FIGURE acks_per_kcycle %0d", figure);
+    if (figure < 990) model.fail($sformatf("acknowledgment rate %0d per 1000 cycles, goal 990", figure));
+    wait_idle();
+    check_counters("workload");
+  endtask
+
+  // Uncontended latency of every kind of request
+  task automatic timed(bit [1:0] opcode, bit [5:0] core, bit [41:0] line, string what);
+    int earlier = model.latency_samples;
+    send(opcode, core, line, 1'b1);
+    wait_idle(30);
+    $display("[%0d] latency: %-28s done, worst so far %0d cycles", now, what, model.max_latency);
+    if (model.latency_samples != earlier + 1) model.fail($sformatf("latency: %s gave no timed answer", what));
+  endtask
+
+  task automatic test_latency();
+    bit [41:0] a = line_at(0, 5, 11);
+    bit [41:0] b = line_at(1, 6, 12);
+    bit [41:0] c = line_at(2, 7, 13);
+    bit [41:0] d = line_at(3, 8, 14);
+    bit [41:0] fill [$];
+    int result;
+
+    // First request in the first cycle after the first credit
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    #60;
+    send(REQ_GETS, 6'd3, a, 1'b1);
+    rst_n = 1'b1;
+    #3.1;
+    presetn = 1'b1;
+    wait_ready();
+    wait_idle(30);
+    if (model.latency_samples != 1) model.fail("latency: request after the first credit gave no timed answer");
+    $display("[%0d] latency: first request after reset took %0d cycles", now, model.max_latency);
+
+    timed(REQ_GETS, 6'd4, a, "GetS to EM (forward)");
+    timed(REQ_GETS, 6'd5, a, "GetS to O (forward)");
+    timed(REQ_PUTM, 6'd3, a, "PutM by the O owner");
+    timed(REQ_GETS, 6'd6, a, "GetS to S");
+    timed(REQ_GETX, 6'd7, a, "GetX to S (invalidate)");
+    timed(REQ_GETX, 6'd8, b, "GetX miss");
+    timed(REQ_GETX, 6'd9, b, "GetX to EM (forward)");
+    timed(REQ_GETS, 6'd40, b, "GetS to EM, other quadrant");
+    timed(REQ_GETX, 6'd9, b, "GetX by the O owner");
+    timed(REQ_GETX, 6'd20, b, "GetX to EM in cluster format");
+    timed(REQ_PUTM, 6'd20, b, "PutM by the EM owner");
+    timed(REQ_PUTM, 6'd21, c, "PutM miss");
+
+    // Retry a busy line
+    timed(REQ_GETS, 6'd30, c, "GetS miss");
+    hold_acks = 1'b1;
+    timed(REQ_GETS, 6'd31, c, "GetS to EM, receipt held");
+    timed(REQ_GETX, 6'd32, c, "GetX to a busy line");
+    hold_acks = 1'b0;
+    wait_idle(30);
+    $display("[%0d] latency: busy line retried, worst so far %0d cycles", now, model.max_latency);
+
+    // Miss in a full set
+    for (int t = 0; t < 8; t++) fill.push_back(line_at(3, 8, 100 + t));
+    foreach (fill[i]) send(REQ_GETS, 6'(10 + i), fill[i]);
+    wait_idle(30);
+    timed(REQ_GETS, 6'd50, d, "GetS miss in a full set (recall)");
+    timed(REQ_GETS, 6'd50, d, "GetS retried after the recall");
+
+    $display("FIGURE max_latency_cycles %0d", model.max_latency);
+    if (model.max_latency > 15) model.fail($sformatf("latency %0d cycles, bound 15", model.max_latency));
+    result = passthrough_cycles();
+    $display("FIGURE passthrough_cycles %0d", result);
+    check_counters("latency");
+  endtask
+
+  // rst_n alone in mid-traffic, with early and late egress credits
+  task automatic test_reset_core();
+    bit [41:0] lines [$];
+    bit [31:0] value;
+    longint received_before;
+    int credits_held;
+    bit [31:0] rdata;
+    bit slverr;
+    bit completed;
+
+    start_up();
+    apb_write(REG_IRQ_ENABLE, 0);
+    apb_write(REG_SENSOR_INTERVAL, 32'd100);
+    apb_write(REG_INJ_MASK_LO, 32'h1234_5678);
+    random_pool(2, 10);
+
+    // Reset the core in mid-traffic
+    for (int round = 0; round < 2; round++) begin
+      $display("[%0d] reset_core: traffic before rst_n, round %0d", now, round);
+      traffic_on = 1'b1;
+      ack_delay_min = 1;
+      ack_delay_max = 20;
+      fork
+        random_traffic(100000, 2);
+        begin
+          cycles(1500 + round * 333);
+          early_pulses = 12;
+          mesh_depth = 4;
+          traffic_on = 1'b0;
+          fork
+            core_reset(round == 0 ? 400.0 : 50.0);
+            if (round == 0) begin
+              // Accesses while the core is in reset get pslverr and take no effect
+              #(80.0);
+              apb_write(REG_IRQ_ENABLE, 0, 1'b1);
+              apb_read(REG_SENSOR_INTERVAL, value, 1'b1);
+              apb_write(REG_MAINT, 32'h0000_0008, 1'b1);
+              apb_write(REG_INJ_MASK_LO, 32'h5555_AAAA, 1'b1);
+            end
+          join
+        end
+      join
+      $display("[%0d] reset_core: rst_n released, mesh reset too", now);
+
+      // Send a request and a stray acknowledgment on the first credits
+      send(REQ_GETS, 6'd33, line_at(round, 9, 77), 1'b1);
+      begin
+        ack_t a;
+        a.number = 17;
+        a.core = 6'd5;
+        a.ready_edge = 0;
+        a.stray = 1'b1;
+        ack_queue.push_back(a);
+      end
+      wait_ready();
+      if (req_credits_returned < 128 || first_req_credit_edge < 0) model.fail("reset_core: credits missing");
+      if (first_ack_credit_edge != first_req_credit_edge) begin
+        model.fail($sformatf("first acknowledgment credit at %0d, first request credit at %0d",
+                             first_ack_credit_edge, first_req_credit_edge));
+      end
+      wait_idle(30);
+      $display("[%0d] reset_core: first request answered after %0d cycles", now, model.max_latency);
+      if (model.max_latency > 15) model.fail($sformatf("first request after rst_n took %0d cycles", model.max_latency));
+
+      // Use only the credits returned after the first request credit
+      received_before = messages_received;
+      credits_held = int'(pulses_counted - messages_received);
+      if (credits_held != 4) model.fail($sformatf("mesh holds %0d egress credits, expected 4", credits_held));
+      hold_egress = 1'b1;
+      for (int i = 0; i < 10; i++) send(REQ_GETS, 6'(i), line_at(i % 4, 40 + i, 5));
+      cycles(300);
+      if (messages_received - received_before != credits_held) begin
+        model.fail($sformatf("%0d messages on %0d egress credits after rst_n", messages_received - received_before,
+                             credits_held));
+      end
+      hold_egress = 1'b0;
+      mesh_depth = 64;
+      credit_pulses_due += 60;
+      wait_idle();
+      if (expected_drop_ack != 1) model.fail("reset_core: stray acknowledgment not sent");
+      apb_expect(REG_DROP_ACK, 32'(expected_drop_ack), 32'hFFFF);
+      apb_expect(REG_IRQ_ENABLE, 1);
+      apb_expect(REG_SENSOR_INTERVAL, 0);
+      apb_expect(REG_INJ_MASK_LO, 0);
+      apb_expect(REG_STATUS, 32'hF1, 32'hF1);
+      apb_write(REG_DROP_ACK, 0);
+      expected_drop_ack = 0;
+      model.max_latency = 0;
+    end
+
+    // Reset the core during an APB write
+    fork
+      apb_access(1'b1, REG_SENSOR_INTERVAL, 32'd55, rdata, slverr, completed);
+      begin
+        #(20.0);
+        core_reset(50.0);
+      end
+    join
+    if (!completed) model.fail("APB write across rst_n did not complete");
+    wait_ready();
+    apb_expect(REG_SENSOR_INTERVAL, 0);
+    $display("[%0d] reset_core: access across rst_n completed", now);
+
+    traffic_on = 1'b1;
+    random_traffic(600, 2);
+    traffic_on = 1'b0;
+    wait_idle();
+    probe_all(6'd62);
+    check_counters("reset_core");
+  endtask
+
+  // presetn alone: in mid-traffic, during an access, and while MAINT waits for the sweep
+  task automatic test_reset_apb();
+    bit [31:0] value;
+    bit [31:0] rdata;
+    bit slverr;
+    bit completed;
+
+    start_up();
+    apb_write(REG_IRQ_ENABLE, 0);
+    apb_write(REG_SENSOR_INTERVAL, 32'd77);
+    apb_write(REG_INJ_MASK_HI, 32'hA5A5_0F0F);
+    random_pool(2, 10);
+
+    // Reset the APB side in mid-traffic
+    traffic_on = 1'b1;
+    ack_delay_min = 1;
+    ack_delay_max = 16;
+    fork
+      random_traffic(1500, 1);
+      begin
+        cycles(300);
+        apb_reset(45.0);
+        @(posedge pclk);
+        apb_expect(REG_SENSOR_INTERVAL, 32'd77);
+        apb_expect(REG_IRQ_ENABLE, 0);
+        apb_expect(REG_INJ_MASK_HI, 32'hA5A5_0F0F);
+        $display("[%0d] reset_apb: registers kept across presetn", now);
+      end
+    join
+    traffic_on = 1'b0;
+    wait_idle();
+
+    // Cut writes with presetn, then access in the first cycle after it
+    for (int trial = 0; trial < 6; trial++) begin
+      bit [31:0] old_value;
+      bit [31:0] new_value = 32'hC0DE_0000 | 32'(trial);
+      apb_read(REG_INJ_MASK_LO, old_value);
+      fork
+        begin
+          apb_access(1'b1, REG_INJ_MASK_LO, new_value, rdata, slverr, completed);
+        end
+        begin
+          @(posedge pclk);
+          #(10.0 * trial + 0.5);
+          presetn = 1'b0;
+          apb_abort = 1'b1;
+        end
+      join
+      #(45.0);
+      apb_abort = 1'b0;
+      presetn = 1'b1;
+      apb_read(REG_INJ_MASK_LO, value);
+      if (value !== old_value && value !== new_value) begin
+        model.fail($sformatf("write cut by presetn left %08h, expected %08h or %08h", value, old_value, new_value));
+      end
+      apb_expect(REG_ID, ID_VALUE);
+    end
+    $display("[%0d] reset_apb: writes cut by presetn took effect in full or not at all", now);
+
+    // Reset the APB side while MAINT waits for the sweep
+    fork
+      core_reset(50.0);
+      begin
+        #(120.0);
+        apb_access(1'b1, REG_MAINT, 32'h0000_1FFF, rdata, slverr, completed);
+      end
+      begin
+        #(250.0);
+        apb_abort = 1'b1;
+        presetn = 1'b0;
+        #(45.0);
+        apb_abort = 1'b0;
+        presetn = 1'b1;
+      end
+    join
+    apb_expect(REG_ID, ID_VALUE);
+    apb_expect(REG_IRQ_ENABLE, 1);
+    apb_write(REG_INJ_MASK_LO, 32'h600D_F00D);
+    apb_expect(REG_INJ_MASK_LO, 32'h600D_F00D);
+    apb_expect(REG_SENSOR_INTERVAL, 0);
+    wait_ready();
+    apb_expect(REG_STATUS, 32'hF1, 32'hF1);
+    $display("[%0d] reset_apb: reads after presetn during MAINT return their own data", now);
+
+    // Access unmapped and read-only addresses
+    apb_read(12'h02C, value, 1'b1);
+    if (value != 0) model.fail($sformatf("unmapped read returned %08h", value));
+    apb_write(12'h044, 32'hFFFF_FFFF, 1'b1);
+    apb_read(12'hFFC, value, 1'b1);
+    apb_write(REG_ID, 32'h0, 1'b0);
+    apb_expect(REG_ID, ID_VALUE);
+    apb_write(REG_OCCUPANCY, 32'hFFFF_FFFF, 1'b0);
+    apb_expect(REG_MAINT, 0);
+
+    traffic_on = 1'b1;
+    random_traffic(400, 2);
+    traffic_on = 1'b0;
+    wait_idle();
+    check_counters("reset_apb");
+  endtask
+
+  // Full-set recalls at full rate over four banks
+  task automatic test_recall();
+    bit [41:0] lines [$];
+    bit [41:0] victims [4][$];
+    bit [41:0] extra [$];
+    bit [5:0] holders [$];
+    bit [41:0] wide;
+
+    start_up();
+    ack_delay_min = 4;
+    ack_delay_max = 30;
+
+    // Fill one set in every bank, then miss at one per cycle
+    for (int b = 0; b < 4; b++) begin
+      for (int t = 0; t < 8; t++) lines.push_back(line_at(b, 33, 300 + t));
+    end
+    foreach (lines[i]) send(REQ_GETS, 6'(i % 16), lines[i]);
+    wait_idle();
+    $display("[%0d] recall: sets full, missing at full rate", now);
+    for (int round = 0; round < 3; round++) begin
+      for (int t = 0; t < 8; t++) begin
+        for (int b = 0; b < 4; b++) send(t % 2 ? REQ_GETX : REQ_GETS, 6'(20 + t), line_at(b, 33, 400 + t + 8 * round));
+      end
+      wait_idle();
+    end
+
+    // Send the retried requests again
+    while (model.retried.size() > 0) begin
+      request_t r = model.retried.pop_front();
+      send(r.opcode, r.requester, r.line);
+    end
+    wait_idle();
+    $display("[%0d] recall: retried requests done", now);
+
+    // Recall a victim held only by the requester
+    lines.delete();
+    for (int t = 0; t < 8; t++) lines.push_back(line_at(1, 90, 500 + t));
+    foreach (lines[i]) send(REQ_GETS, 6'd7, lines[i]);
+    wait_idle();
+    send(REQ_GETS, 6'd7, line_at(1, 90, 520));
+    wait_idle();
+    send(REQ_GETS, 6'd7, line_at(1, 90, 520));
+    wait_idle();
+    $display("[%0d] recall: victim held only by the requester", now);
+
+    // Recall a victim with 64 holders
+    wide = line_at(2, 91, 600);
+    holders.delete();
+    for (int k = 0; k < 16; k++) holders.push_back(6'(4 * k + (k % 4)));
+    lines.delete();
+    lines.push_back(wide);
+    make_shared(lines, holders);
+    lines.delete();
+    for (int t = 1; t < 8; t++) lines.push_back(line_at(2, 91, 600 + t));
+    foreach (lines[i]) send(REQ_GETS, 6'd9, lines[i]);
+    wait_idle();
+    send(REQ_GETS, 6'd9, line_at(2, 91, 640));
+    wait_idle();
+    send(REQ_GETS, 6'd9, line_at(2, 91, 641));
+    wait_idle();
+    $display("[%0d] recall: victim with every core as holder", now);
+
+    // Stream same-set requests over three banks
+    for (int round = 0; round < 6; round++) begin
+      for (int i = 0; i < 30; i++) begin
+        int b = i % 3;
+        send(i % 5 == 0 ? REQ_GETX : REQ_GETS, 6'(pick(0, 63)), line_at(b, 120 + (round % 2), 700 + pick(0, 11)));
+      end
+      wait_idle();
+    end
+    $display("[%0d] recall: same-set stream over three banks done", now);
+    probe_all(6'd61);
+    model.check_consistency();
+    check_counters("recall");
+  endtask
+
+  // Egress credits withheld, table full, drain races, completion under full-rate requests
+  task automatic test_backpressure();
+    bit [41:0] shared [$];
+    bit [41:0] resident [4][$];
+    bit [41:0] all_resident [$];
+    bit [5:0] holders [$];
+    bit [31:0] value;
+    longint acks_before;
+    longint credits_before;
+    longint wait_start;
+    int completion_wait;
+
+    start_up();
+    ack_delay_min = 1;
+    ack_delay_max = 4;
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 0; k < 24; k++) shared.push_back(line_at(b, k * 9 + 2, 900 + k));
+      for (int k = 0; k < 8; k++) begin
+        resident[b].push_back(line_at(b, k * 9 + 5, 950 + k));
+        all_resident.push_back(resident[b][k]);
+      end
+    end
+    holders = {6'd0, 6'd17, 6'd34, 6'd51};
+    make_shared(shared, holders);
+    holders = {6'd1, 6'd2};
+    make_shared(all_resident, holders);
+
+    // Hold acknowledgments, then withhold egress credits
+    $display("[%0d] backpressure: filling the table with egress credits withheld", now);
+    hold_acks = 1'b1;
+    for (int i = 0; i < 20; i++) send(REQ_GETX, 6'd60, shared[i]);
+    wait_for_messages(20, 2000);
+    hold_egress = 1'b1;
+    for (int i = 0; i < 60; i++) send(REQ_GETS, 6'(3 + i % 10), resident[i % 4][(i / 4) % 8]);
+    for (int i = 20; i < 96; i++) send(REQ_GETX, 6'd61, shared[i]);
+    for (int i = 0; i < 20; i++) send(REQ_GETS, 6'd5, shared[i]);
+    for (int i = 0; i < 200; i++) send(REQ_GETS, 6'(3 + i % 10), resident[i % 4][(i / 4) % 8]);
+    cycles(800);
+    apb_read(REG_OCCUPANCY, value);
+    $display("[%0d] backpressure: occupancy table %0d request %0d egress %0d", now, value[7:0], value[15:8],
+             value[23:16]);
+    if (value[7:0] != 32) model.fail($sformatf("transaction table holds %0d entries, expected 32", value[7:0]));
+
+    // Deliver every owed acknowledgment while credits stay withheld
+    acks_before = acks_sent;
+    credits_before = ack_credits_returned;
+    hold_acks = 1'b0;
+    wait_start = now;
+    while (ack_queue.size() > 0 && now - wait_start < 4000) cycles(1);
+    cycles(100);
+    if (ack_queue.size() > 0) begin
+      model.fail($sformatf("%0d acknowledgments not taken while egress credits are withheld", ack_queue.size()));
+    end
+    if (ack_credits_returned - credits_before != acks_sent - acks_before) begin
+      model.fail($sformatf("%0d acknowledgments sent, %0d credits returned with egress credits withheld",
+                           acks_sent - acks_before, ack_credits_returned - credits_before));
+    end
+    $display("[%0d] backpressure: %0d acknowledgments taken while egress stalled", now, acks_sent - acks_before);
+    cycles(800);
+    apb_read(REG_OCCUPANCY, value);
+    $display("[%0d] backpressure: occupancy table %0d request %0d egress %0d", now, value[7:0], value[15:8],
+             value[23:16]);
+    if (value[7:0] != 32) model.fail($sformatf("transaction table holds %0d entries, expected 32", value[7:0]));
+    hold_egress = 1'b0;
+    wait_idle(60, 100000);
+    $display("[%0d] backpressure: drained", now);
+
+    // Sweep request gaps across the drain of both queues
+    for (int gap = 0; gap < 14; gap++) begin
+      for (int i = 0; i < 6; i++) send(REQ_GETS, 6'(4 + i), resident[1][i]);
+      send(REQ_GETX, 6'd62, resident[1][gap % 8]);
+      cycles(gap);
+      send(REQ_GETS, 6'd12, resident[1][(gap + 1) % 8]);
+      hold_egress = 1'b1;
+      cycles(6 + gap);
+      hold_egress = 1'b0;
+      send(REQ_GETS, 6'd13, resident[1][(gap + 3) % 8]);
+      cycles(gap % 5);
+      send(REQ_GETS, 6'd14, resident[1][gap % 8]);
+      wait_idle(30);
+    end
+    $display("[%0d] backpressure: drain races done", now);
+
+    // Complete a transaction under full-rate requests
+    hold_acks = 1'b1;
+    send(REQ_GETX, 6'd63, shared[95]);
+    wait_for_messages(1, 500);
+    for (int i = 0; i < 1200; i++) send(REQ_GETS, 6'(3 + i % 12), resident[i % 4][(i / 4) % 8]);
+    cycles(300);
+    hold_acks = 1'b0;
+    wait_start = now;
+    completion_wait = -1;
+    while (completion_wait < 0 && now - wait_start < 3000) begin
+      cycles(1);
+      foreach (model.txns[i]) begin
+        if (model.txns[i].requester == 6'd63 && model.txns[i].line == shared[95] && model.txns[i].completion_seen)
+          completion_wait = int'(model.txns[i].completion_edge - model.txns[i].last_ack_edge);
+      end
+    end
+    if (completion_wait < 0) completion_wait = 3000;
+    $display("FIGURE completion_wait_cycles %0d", completion_wait);
+    if (completion_wait > 64) model.fail($sformatf("completion waited %0d cycles under full-rate requests",
+                                                     completion_wait));
+    wait_idle(60, 100000);
+    check_counters("backpressure");
+  endtask
+
+  task automatic wait_for_messages(int count, int limit);
+    longint target = messages_received + count;
+    longint start = now;
+    while (messages_received < target && now - start < limit) cycles(1);
+    if (messages_received < target) model.fail($sformatf("only %0d of %0d messages after %0d cycles",
+                                                          count - (target - messages_received), count, limit));
+  endtask
+
+  // Injected errors, uncorrectable ways, MAINT
+  task automatic arm_injection(int bank, bit [63:0] mask);
+    apb_write(REG_INJ_MASK_LO, mask[31:0]);
+    apb_write(REG_INJ_MASK_HI, mask[63:32]);
+    apb_write(REG_INJ_CTRL, 32'h100 | 32'(bank));
+    model.inject_armed[bank] = 1'b1;
+    model.inject_bits[bank] = popcount64(mask);
+  endtask
+
+  task automatic test_errors();
+    bit [41:0] l1 = line_at(1, 10, 41);
+    bit [41:0] l2 = line_at(1, 10, 42);
+    bit [41:0] l3 = line_at(1, 10, 43);
+    bit [41:0] l4 = line_at(2, 20, 44);
+    bit [41:0] l5 = line_at(2, 21, 45);
+    bit [41:0] l6 = line_at(3, 30, 46);
+    bit [41:0] lines [$];
+    bit [5:0] holders [$];
+    bit [31:0] value;
+    int uncorrectable_before;
+
+    start_up();
+    apb_expect(REG_IRQ_ENABLE, 1);
+    apb_expect(REG_INJ_CTRL, 0);
+
+    // Inject a double-bit error into an owned entry
+    $display("[%0d] errors: double-bit error in an owned entry", now);
+    send(REQ_GETS, 6'd5, l3);
+    wait_idle();
+    arm_injection(1, 64'h0000_0000_0000_0006);
+    send(REQ_GETX, 6'd5, l1);
+    wait_idle();
+    apb_expect(REG_INJ_CTRL, 32'h1);
+    if (model.injected_way != 1) model.fail($sformatf("model injected way %0d, expected 1", model.injected_way));
+    send(REQ_GETS, 6'd9, l1);
+    wait_idle();
+    apb_expect(REG_ERR_UNCORRECTABLE, 1, 32'hFFFF);
+    apb_expect(REG_ERR_LAST, 32'h8000_0000 | (1 << 11) | (10 << 3) | 1);
+    apb_expect(REG_IRQ_STATUS, 1, 1);
+    cycles(40);
+    if (err_irq !== 1'b1) model.fail("err_irq low after an uncorrectable entry");
+    send(REQ_GETX, 6'd9, l1);
+    wait_idle();
+    send(REQ_PUTM, 6'd5, l1);
+    wait_idle();
+    send(REQ_GETX, 6'd9, l2);
+    wait_idle();
+    send(REQ_GETS, 6'd5, l3);
+    wait_idle();
+    apb_expect(REG_ERR_UNCORRECTABLE, 32'(model.err_uncorrectable), 32'hFFFF);
+    apb_expect(REG_ERR_LAST, model.err_last);
+
+    // Clear and mask the interrupt
+    apb_write(REG_IRQ_STATUS, 1);
+    apb_expect(REG_IRQ_STATUS, 0, 1);
+    cycles(40);
+    if (err_irq !== 1'b0) model.fail("err_irq high after IRQ_STATUS was cleared");
+    apb_write(REG_IRQ_ENABLE, 0);
+    send(REQ_GETS, 6'd12, l2);
+    wait_idle();
+    apb_expect(REG_IRQ_STATUS, 1, 1);
+    cycles(40);
+    if (err_irq !== 1'b0) model.fail("err_irq high with IRQ_ENABLE clear");
+    apb_write(REG_IRQ_ENABLE, 1);
+    cycles(40);
+    if (err_irq !== 1'b1) model.fail("err_irq low with IRQ_STATUS and IRQ_ENABLE set");
+
+    // Free the way with MAINT
+    apb_write(REG_MAINT, (1 << 11) | (10 << 3) | 1);
+    model.maintain(1, 10, 1);
+    uncorrectable_before = model.err_uncorrectable;
+    send(REQ_GETS, 6'd9, l1);
+    wait_idle();
+    if (model.way_of(l1) != 1) model.fail($sformatf("line after MAINT in way %0d, expected 1", model.way_of(l1)));
+    send(REQ_GETX, 6'd13, l2);
+    wait_idle();
+    apb_expect(REG_ERR_UNCORRECTABLE, 32'(uncorrectable_before), 32'hFFFF);
+    $display("[%0d] errors: MAINT freed the way", now);
+
+    // Inject double-bit errors into busy entries
+    $display("[%0d] errors: double-bit error in busy entries", now);
+    send(REQ_GETS, 6'd3, l4);
+    wait_idle();
+    hold_acks = 1'b1;
+    arm_injection(2, 64'h0000_0100_0000_0001);
+    send(REQ_GETS, 6'd7, l4);
+    wait_for_messages(1, 200);
+    cycles(30);
+    send(REQ_GETX, 6'd11, l4);
+    send(REQ_GETS, 6'd12, l4);
+    send(REQ_PUTM, 6'd3, l4);
+    cycles(80);
+    apb_expect(REG_ERR_UNCORRECTABLE, 32'(model.err_uncorrectable), 32'hFFFF);
+    hold_acks = 1'b0;
+    wait_idle();
+    send(REQ_GETS, 6'd13, l4);
+    wait_idle();
+    apb_write(REG_MAINT, (2 << 11) | (20 << 3) | 0);
+    model.maintain(2, 20, 0);
+
+    lines.delete();
+    lines.push_back(l5);
+    holders = {6'd1, 6'd2, 6'd3};
+    make_shared(lines, holders);
+    hold_acks = 1'b1;
+    arm_injection(2, 64'h8000_0000_0000_0001);
+    send(REQ_GETX, 6'd4, l5);
+    wait_for_messages(1, 200);
+    cycles(30);
+    send(REQ_GETS, 6'd14, l5);
+    send(REQ_GETX, 6'd15, l5);
+    cycles(80);
+    hold_acks = 1'b0;
+    wait_idle();
+    send(REQ_GETS, 6'd16, l5);
+    wait_idle();
+    apb_write(REG_MAINT, (2 << 11) | (21 << 3) | 0);
+    model.maintain(2, 21, 0);
+    send(REQ_GETS, 6'd16, l5);
+    wait_idle();
+
+    // Inject a single-bit error
+    $display("[%0d] errors: single-bit error", now);
+    apb_write(REG_ERR_CORRECTED, 0);
+    arm_injection(3, 64'h0000_0000_0010_0000);
+    send(REQ_GETS, 6'd20, l6);
+    wait_idle();
+    send(REQ_GETS, 6'd21, l6);
+    wait_idle();
+    send(REQ_GETS, 6'd22, l6);
+    wait_idle();
+    apb_expect(REG_ERR_CORRECTED, 1, 32'hFFFF);
+    apb_write(REG_ERR_UNCORRECTABLE, 0);
+    apb_expect(REG_ERR_UNCORRECTABLE, 0, 32'hFFFF);
+    apb_expect(REG_INJ_CTRL, 32'h3);
+    apb_write(REG_IRQ_STATUS, 1);
+    probe_all(6'd60);
+    model.check_consistency();
+    check_counters("errors");
+  endtask
+
+  // Directed protocol cases, credits and registers
+  task automatic test_protocol();
+    bit [41:0] x = line_at(0, 50, 61);
+    bit [41:0] y = line_at(1, 51, 62);
+    bit [41:0] z = line_at(2, 52, 63);
+    bit [41:0] w = line_at(3, 53, 64);
+    bit [31:0] value;
+    longint received_before;
+    int samples_before;
+
+    start_up();
+
+    // Read the reset values
+    apb_expect(REG_ID, ID_VALUE);
+    apb_expect(REG_STATUS, 32'hF1);
+    apb_expect(REG_IRQ_STATUS, 0);
+    apb_expect(REG_IRQ_ENABLE, 1);
+    apb_expect(REG_ERR_CORRECTED, 0);
+    apb_expect(REG_ERR_UNCORRECTABLE, 0);
+    apb_expect(REG_ERR_LRU, 0);
+    apb_expect(REG_ERR_LAST, 0);
+    apb_expect(REG_DROP_ACK, 0);
+    apb_expect(REG_DROP_CREDIT, 0);
+    apb_expect(REG_DROP_REQUEST, 0);
+    apb_expect(REG_INJ_MASK_LO, 0);
+    apb_expect(REG_INJ_MASK_HI, 0);
+    apb_expect(REG_INJ_CTRL, 0);
+    apb_expect(REG_MAINT, 0);
+    apb_expect(REG_SENSOR_INTERVAL, 0);
+    apb_expect(REG_SENSOR_LAST, 0);
+    apb_expect(REG_OCCUPANCY, 0);
+    apb_write(REG_INJ_MASK_LO, 32'hDEAD_BEEF);
+    apb_expect(REG_INJ_MASK_LO, 32'hDEAD_BEEF);
+    apb_write(REG_INJ_MASK_LO, 0);
+    apb_write(REG_IRQ_STATUS, 1);
+    apb_write(REG_STATUS, 0);
+    apb_expect(REG_STATUS, 32'hF1);
+    $display("[%0d] protocol: register reset values checked", now);
+
+    // Run producer and consumer in one quadrant
+    send(REQ_GETX, 6'd0, x);
+    wait_idle();
+    send(REQ_GETS, 6'd1, x);
+    wait_idle();
+    send(REQ_GETX, 6'd0, x);
+    wait_idle();
+    send(REQ_GETS, 6'd1, x);
+    wait_idle();
+    send(REQ_GETS, 6'd2, x);
+    wait_idle();
+    send(REQ_GETS, 6'd0, x);
+    wait_idle();
+    send(REQ_GETX, 6'd0, x);
+    wait_idle();
+
+    // Run producer and consumer across quadrants
+    send(REQ_GETX, 6'd0, y);
+    wait_idle();
+    send(REQ_GETS, 6'd20, y);
+    wait_idle();
+    send(REQ_GETX, 6'd0, y);
+    wait_idle();
+    send(REQ_GETX, 6'd40, y);
+    wait_idle();
+    send(REQ_GETS, 6'd41, y);
+    wait_idle();
+    send(REQ_GETS, 6'd2, y);
+    wait_idle();
+    send(REQ_PUTM, 6'd40, y);
+    wait_idle();
+    send(REQ_GETX, 6'd2, y);
+    wait_idle();
+    send(REQ_GETS, 6'd40, y);
+    wait_idle();
+    send(REQ_PUTM, 6'd40, y);
+    wait_idle();
+    send(REQ_PUTM, 6'd2, y);
+    wait_idle();
+    $display("[%0d] protocol: producer-consumer sequences done", now);
+
+    // Retry a forwarded line until the receipt
+    send(REQ_GETS, 6'd8, z);
+    wait_idle();
+    hold_acks = 1'b1;
+    send(REQ_GETS, 6'd9, z);
+    wait_for_messages(1, 200);
+    for (int i = 0; i < 4; i++) begin
+      send(REQ_GETX, 6'd10, z);
+      send(REQ_GETS, 6'd11, z);
+      send(REQ_PUTM, 6'd8, z);
+      cycles(30);
+    end
+    cycles(100);
+    hold_acks = 1'b0;
+    wait_idle();
+    send(REQ_GETX, 6'd10, z);
+    wait_idle();
+    hold_acks = 1'b1;
+    send(REQ_GETX, 6'd12, z);
+    wait_for_messages(1, 200);
+    send(REQ_GETS, 6'd13, z);
+    send(REQ_PUTM, 6'd10, z);
+    cycles(100);
+    hold_acks = 1'b0;
+    wait_idle();
+    $display("[%0d] protocol: forwarded lines retried until the receipt", now);
+
+    // Acknowledge transactions that are not in use
+    begin
+      ack_t a;
+      a.number = 21;
+      a.core = 6'd3;
+      a.ready_edge = 0;
+      a.stray = 1'b1;
+      ack_queue.push_back(a);
+      a.number = 0;
+      ack_queue.push_back(a);
+    end
+    wait_idle();
+    apb_expect(REG_DROP_ACK, 32'(expected_drop_ack), 32'hFFFF);
+
+    // Send the reserved opcode
+    send(REQ_RESERVED, 6'd3, w);
+    send(REQ_GETS, 6'd3, w);
+    wait_idle();
+    apb_expect(REG_DROP_REQUEST, 1, 32'hFFFF);
+    if (req_credits != 128) model.fail($sformatf("%0d request credits held after the reserved opcode", req_credits));
+    apb_write(REG_DROP_REQUEST, 0);
+    expected_drop_request = 0;
+    apb_expect(REG_DROP_REQUEST, 0, 32'hFFFF);
+
+    // Return surplus egress credits, which must be dropped and counted
+    cycles(20);
+    extra_pulses = 5;
+    cycles(40);
+    apb_expect(REG_DROP_CREDIT, 32'(expected_drop_credit), 32'hFFFF);
+    if (expected_drop_credit != 5) model.fail($sformatf("bench sent %0d surplus credits", expected_drop_credit));
+    received_before = messages_received;
+    hold_egress = 1'b1;
+    for (int i = 0; i < 80; i++) send(REQ_GETS, 6'd3 + 6'(i % 4), w);
+    cycles(400);
+    if (messages_received - received_before != 64) begin
+      model.fail($sformatf("%0d messages on 64 egress credits", messages_received - received_before));
+    end
+    hold_egress = 1'b0;
+    wait_idle();
+    $display("[%0d] protocol: surplus egress credits dropped", now);
+
+    // Sample the sensor
+    sensor_model_pkg::temp_code = 10'h2A5;
+    sensor_model_pkg::droop_code = 8'h3C;
+    samples_before = int'(sensor_model_pkg::samples_seen);
+    apb_write(REG_SENSOR_INTERVAL, 32'd40);
+    apb_expect(REG_SENSOR_INTERVAL, 32'd40);
+    cycles(400);
+    apb_expect(REG_SENSOR_LAST, 32'h8000_0000 | (32'h3C << 10) | 32'h2A5);
+    if (int'(sensor_model_pkg::samples_seen) - samples_before < 5) begin
+      model.fail($sformatf("%0d sensor samples in 400 cycles at interval 40",
+                           int'(sensor_model_pkg::samples_seen) - samples_before));
+    end
+    apb_write(REG_SENSOR_INTERVAL, 0);
+    cycles(20);
+    samples_before = int'(sensor_model_pkg::samples_seen);
+    cycles(300);
+    if (int'(sensor_model_pkg::samples_seen) != samples_before) model.fail("sensor sampled with interval 0");
+    $display("[%0d] protocol: sensor sampling checked", now);
+
+    probe_all(6'd59);
+    model.check_consistency();
+    check_counters("protocol");
+  endtask
+
+  // Random collisions against the reference model
+  task automatic test_random();
+    int count = 2500;
+    int sets_per_bank = 1 + seed % 2;
+    random_pool(sets_per_bank, 11);
+    start_up();
+    ack_delay_min = 0;
+    ack_delay_max = 5 + 10 * seed;
+    free_delay_max = 6;
+    resend_percent = 60;
+    traffic_on = 1'b1;
+    $display("[%0d] random: seed %0d, %0d requests over %0d lines", now, seed, count, random_lines.size());
+    fork
+      random_traffic(count, seed == 3 ? 0 : 3);
+      begin
+        while (traffic_on) begin
+          cycles(pick(100, 400));
+          hold_egress = 1'b1;
+          cycles(pick(5, 80));
+          hold_egress = 1'b0;
+          mesh_depth = pick(2, 64);
+        end
+      end
+      begin
+        while (traffic_on) begin
+          cycles(pick(200, 600));
+          hold_acks = 1'b1;
+          cycles(pick(5, 60));
+          hold_acks = 1'b0;
+        end
+      end
+      begin
+        cycles(20);
+        while (traffic_on && (send_queue.size() > 0 || accepted_total < count)) cycles(50);
+        traffic_on = 1'b0;
+      end
+    join
+    hold_egress = 1'b0;
+    hold_acks = 1'b0;
+    wait_idle(60, 100000);
+    $display("[%0d] random: %0d requests answered, %0d messages, %0d completions", now, model.requests_done,
+             model.messages_seen, model.completions_seen);
+    foreach (model.outcome_count[k]) $display("  first message %-8s %0d", k, model.outcome_count[k]);
+    $display("  at most %0d set states kept for one set", model.most_hypotheses);
+    model.check_consistency();
+    probe_all(6'd63);
+    model.check_consistency();
+    check_counters("random");
+  endtask
+
+  // Run the selected test
+
+  initial begin
+    #0.5;
+    $display("[0] test %s seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+    void'($urandom(seed));
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "reset_core": test_reset_core();
+      "reset_apb": test_reset_apb();
+      "recall": test_recall();
+      "backpressure": test_backpressure();
+      "errors": test_errors();
+      "protocol": test_protocol();
+      "random": test_random();
+      default: model.fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_idle(20);
+    model.check_idle(test_name);
+    if (passthrough_cycles() != 2) model.fail($sformatf("pass-through delay %0d cycles, expected exactly 2",
+                                                         passthrough_cycles()));
+    $display("[%0d] %s: %0d requests, %0d messages, %0d acknowledgments, %0d errors", now, test_name,
+             accepted_total, messages_received, acks_sent, model.errors);
+    if (model.errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", model.errors);
+    $finish;
+  end
+
+endmodule
