@@ -256,7 +256,7 @@ module egress
         holder_mask[4*k +: 4] = {4{stage_inv.sharers[k]}};
       end
     end else begin
-      holder_mask[16*stage_inv.sharers[17:16] +: 16] = stage_inv.sharers[15:0];
+      holder_mask = {48'd0, stage_inv.sharers[15:0]} << {stage_inv.sharers[17:16], 4'b0000};
     end
     if (stage_inv.drop_owner) begin
       holder_mask[stage_inv.owner] = 1'b0;
