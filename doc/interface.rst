@@ -35,8 +35,9 @@ Clocks and resets
      - in
      - APB reset, active low, asynchronous to ``pclk`` at its input.
 
-Each reset is synchronized by two flops in its own domain, and every register
-takes the synchronized reset synchronously. You must hold each reset low for
+Each reset is synchronized by two flops in its own domain, and every control
+register takes the synchronized reset synchronously. Data registers that are
+qualified by a valid bit or a handshake have no reset. You must hold each reset low for
 at least four ``pclk`` periods (40 ns). Both resets must be asserted when the
 part leaves scan shift.
 
@@ -131,7 +132,8 @@ count of its transaction. The responding core is not checked. An
 acknowledgment for a transaction number that is not in use, or whose count is
 already zero, is dropped and counted in ``DROP_ACK``.
 
-The slice takes one acknowledgment per cycle from a buffer of eight entries.
+The slice takes one acknowledgment per cycle, in arrival order, from a
+first-in, first-out buffer of eight entries.
 
 Egress port
 -----------
@@ -311,7 +313,7 @@ a forward, whose requester acknowledges the data it receives.
      - PutAck to R
      - none; S with R removed (I if no holder is left)
    * - PutM
-     - miss, or R is not the owner
+     - miss, state S, or R is not the owner
      - PutAck to R
      - none; no change
    * - any
@@ -500,12 +502,13 @@ registers are ignored without an error.
      - ``ERR_CORRECTED``
      - RO, write clears
      - 0
-     - bits 15:0 corrected entry errors, saturating
+     - bits 15:0 lookups that corrected at least one entry, saturating
    * - 0x014
      - ``ERR_UNCORRECTABLE``
      - RO, write clears
      - 0
-     - bits 15:0 uncorrectable entry detections, saturating
+     - bits 15:0 lookups that found at least one uncorrectable entry,
+       saturating
    * - 0x018
      - ``ERR_LRU``
      - RO, write clears
