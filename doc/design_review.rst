@@ -1,0 +1,234 @@
+Design review
+=============
+
+The plan was reviewed before design work, from the requirements and the plan
+alone, by reviewers who had no part in it. Each finding was worked as a
+concrete failing case, and the plan was fixed before the RTL was written. A
+second reading of the plan added five cases (S1 to S5). The table gives each
+case, its severity, the fix and the test or run that covers it. Runs named
+``test=...`` are runs of the slice testbench; ``make model`` runs the two
+protocol models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - 1
+     - Issues to banks 0, 1, 2 and 0 on consecutive cycles give bank 0 a gap
+       of three, so its second read falls on the edge of its first write to a
+       single-port way.
+     - high
+     - Steering issues to a bank only two, or four or more, cycles after its
+       previous operation. The bank raises ``ready`` four cycles after the
+       sweep's last write.
+     - Read-write assertions in the way and LRU wrappers; ``test=recall``
+       (same-set streams at one per cycle over three banks); the SRAM port as
+       a resource in the pipeline model.
+   * - 2
+     - Recalls or forwards with invalidations at one per cycle over four banks
+       give two messages per result against one egress write per cycle, and
+       the result buffer overflows.
+     - high
+     - Steering reserves two result-buffer slots per lookup before it issues;
+       the buffer is one FIFO in front of the egress queue.
+     - ``test=recall`` (full sets missed at full rate); the result buffer's
+       overflow assertion; the pipeline model.
+   * - 3
+     - With ``egr_credit`` withheld the egress queue fills, a completion finds
+       no entry, acknowledgments back up and the mesh never drains. A waiting
+       completion can also be overtaken by a later forward.
+     - high
+     - Each lookup reserves three egress entries, one for a later completion;
+       the unblock issues only after the completion is written.
+     - ``test=backpressure``; the protocol model with an egress queue of two
+       and withheld credits.
+   * - 4
+     - Sender credits preset at reset let a request meet a port still in
+       reset, and an accepted request waits for the 512-cycle sweep.
+     - high
+     - Counters reset to zero; the slice returns credits once every bank is
+       ready; a surplus egress credit is dropped and counted.
+     - ``test=latency`` and ``test=reset_core`` (a request and an
+       acknowledgment in the first cycle after the first credit);
+       ``test=protocol`` (surplus credits).
+   * - 5
+     - A slice number programmed over APB is lost by ``rst_n`` alone, so
+       recall invalidations carry a wrong address.
+     - high
+     - The slice bits of every outgoing address come from the request that
+       caused it; all registers live in the core domain.
+     - Every run (requests carry random slice bits); ``test=reset_core`` and
+       ``test=reset_apb`` (registers across each reset).
+   * - 6
+     - A double-bit error in an owned entry is read as invalid, and a second
+       owner is granted; a lost busy mark lets a GetX proceed.
+     - high
+     - An uncorrectable way is never rewritten by traffic, misses in its set
+       are retried, the error is logged and raises ``err_irq``, and software
+       frees the way; an unblock carries the tag.
+     - ``test=errors`` (injection into an owned and into busy entries).
+   * - 7
+     - The owner of an O line writes again and its own GetX is forwarded to
+       it; in cluster format the owner also gets an invalidation.
+     - high
+     - The recorded owner is never forwarded to; with a forward, owner and
+       requester leave the mask and the count.
+     - ``test=protocol`` and ``test=latency`` (owner upgrades in both
+       formats); the protocol model.
+   * - 8
+     - A recall drops the requester from the mask, a victim held only by the
+       requester gives a count of zero, and 64 holders wrap a 6-bit count.
+     - high
+     - The requester leaves the mask only for a GetX; counts are 7 bits; a
+       transaction with nothing owed completes at once.
+     - ``test=recall`` (requester in the mask, a count of one, a count of 64).
+   * - 9
+     - Clock-gated groups never see the synchronous reset while their enable
+       is low.
+     - high
+     - The clock gate wrapper runs its clock while its domain is in reset.
+     - The four-state reset check of both levels (``make xcheck``), on RTL and
+       on netlists.
+   * - 10
+     - A handshake caught half way by one reset hangs APB, replays a command
+       or applies a write after a reset that promised no effect.
+     - high
+     - Four-phase handshake with its start rules, ``apb_pready`` low in the
+       APB reset, ``apb_pslverr`` while the core is in reset.
+     - ``test=reset_apb`` and ``test=reset_core``; the register block's unit
+       test.
+   * - 11
+     - The LRU SRAM is not swept, so most random words decode as
+       uncorrectable and four-state runs see unknown victims.
+     - medium
+     - The sweep writes the LRU words; an uncorrectable word reads as zeros
+       and is counted.
+     - Every run (``ERR_LRU`` zero at the end); sign-off's gate-level runs
+       from random starts.
+   * - 12
+     - A recall's unblock only clears busy, so the retried miss recalls the
+       same victim for ever.
+     - medium
+     - A recall's unblock writes the way invalid.
+     - ``test=recall`` (retried requests allocate the recalled ways).
+   * - 13
+     - One issue and one message per cycle cannot carry one request and one
+       acknowledgment per cycle at once.
+     - medium
+     - r + u is at most 1; the workload measures the two rates in two phases.
+     - ``test=workload``: 1000 requests and 1000 acknowledgments per
+       kilocycle.
+   * - 14
+     - A 46 um band leaves too few horizontal tracks where the bus passes
+       the sensor and a queue SRAM beside the bank-port wires.
+     - medium
+     - Band height from track demand, queue SRAMs away from the centre, the
+       bus on M2, M4 and M6.
+     - Top global routes at 57.5 um and 48.1 um bands (run top-floorplan-1);
+       the band height in the top floorplan check.
+   * - 15
+     - A bank width that is a multiple of the pitch puts the pins of the MY
+       and R180 copies half a pitch off the top's M5 tracks.
+     - medium
+     - Bank pins on M5 only, width 0.048n + 0.024 um (133.944 um).
+     - The floorplan check of every pin in all four orientations.
+   * - 16
+     - 52% cannot hold at both levels.
+     - medium
+     - 52% binds the slice counted flat; each level's own figure is stated
+       and checked.
+     - The floorplan checks of both levels.
+   * - 17
+     - The IR split counts the bank straps at neither level, the band has no
+       lower grid and the sensor's 1% has no mechanism.
+     - medium
+     - M7 straps over the banks, bank IR fed at the crossings, a band grid to
+       M7, bump feed points, and a script at the sensor's pins.
+     - Sign-off's ``ir`` at both levels; the target check's sensor-drop items.
+   * - 18
+     - A queue that reads empty while its last read is in flight lets a new
+       message bypass it.
+     - medium
+     - Empty means no stored entry, no read in flight and nothing buffered.
+     - ``test=backpressure`` (drain races with gaps of 0 to 13 cycles on both
+       queues).
+   * - 19
+     - Models at two addresses in a two-way set never reach a recall, an
+       all-busy miss, conversion or back-pressure.
+     - medium
+     - Model sizes as the plan states.
+     - ``make model``.
+   * - 20
+     - Bank scan ports are undriven and unconstrained before stitching, and
+       stitched outputs differ from the RTL.
+     - medium
+     - The ``func`` constraints cover scan ports; equivalence holds
+       ``scan_en`` at 0 with the scan outputs removed.
+     - The early sign-off runs of both levels; the equivalence check in CI.
+   * - 21
+     - No minimum port delays, no bank port split, the SRAMs' 50 ps hold at FF
+       unbudgeted and no sensor FF view.
+     - medium
+     - Minimum delays of 0, the bank's port budgets, SRAM hold and sensor
+       views in the budgets.
+     - Sign-off's hold at FF on both levels; the flat timing across the
+       hierarchy.
+   * - 22
+     - Smaller gaps: error counts across the crossing, a 64-bit injection
+       mask on a 32-bit bus, undefined opcodes and addresses, the sample
+       interval compare, queue and buffer depths, leaving ``shift``, the
+       pass-through in reset, and ways other than eight.
+     - low
+     - Each is settled in the interface specification.
+     - ``test=errors``, ``test=protocol``, ``test=reset_apb`` and every run;
+       six or seven ways have no run (listed in the testbench's pending
+       list).
+   * - S1
+     - A forward owes no counted acknowledgment, so the line is free while
+       the owner's data is in flight: a later invalidation or recall
+       overtakes the data, leaving a stale copy or two owners.
+     - high
+     - A forwarded line stays busy until the requester acknowledges the data
+       it received, counted as one more acknowledgment.
+     - ``test=protocol`` (GetS, GetX and PutM retried until the receipt
+       acknowledgment); the protocol model.
+   * - S2
+     - After ``rst_n`` alone the mesh never returns its egress credits, and a
+       mesh that leaves reset early loses the credits it returns.
+     - high
+     - The mesh's port logic is reset with ``rst_n`` and returns egress
+       credits only after the first ``req_credit``; earlier credits are
+       ignored.
+     - ``test=reset_core`` (early credits ignored, late ones used).
+   * - S3
+     - Requests at the full rate take the egress write port in every cycle,
+       so a completion waits for ever.
+     - high
+     - Every message passes the result buffer in production order, and
+       steering always leaves one slot unreserved.
+     - ``test=backpressure`` (``completion_wait_cycles`` of 8); the pipeline
+       model's bounded wait.
+   * - S4
+     - An owner's PutM to an uncorrectable entry is retried for ever, or the
+       way is freed while the owner still holds the line.
+     - high
+     - A PutM that misses gets PutAck; software flushes the set before it
+       frees the way.
+     - ``test=errors`` (the owner's PutM gets PutAck, misses are retried).
+   * - S5
+     - After ``presetn`` alone a new access takes the acknowledge of an
+       access that the core took before the reset.
+     - high
+     - The APB side starts an access only when the core side reports itself
+       idle through a synchronizer.
+     - ``test=reset_apb`` (``presetn`` while ``MAINT`` waits for the sweep);
+       the register block's unit test.
+
+Not adopted: a second egress queue written alternately (the slice has one
+128x64 egress queue), and queue SRAMs turned R90 (their pins would need a
+trial route; they stand upright away from the centre instead).
