@@ -330,6 +330,10 @@ a forward, whose requester acknowledges the data it receives.
      - Retry to R
      - none; nothing written
 
+When a GetS or GetX leaves the requester as the only holder, the holders
+become {R} in the entry's own format: an exact entry takes R's quadrant, and a
+cluster entry keeps only R's cluster bit.
+
 A miss allocates the lowest-numbered free way (state I and correctable). With
 no free way, the victim is the pseudo-LRU way if it is not busy and
 correctable, and otherwise the lowest-numbered way that is not busy and is
@@ -363,10 +367,13 @@ The directory is correct only if the cores and the mesh keep these rules:
   sends the data to the requester named in the forward.
 - A requester that receives data through a forward acknowledges it with the
   forward's transaction number.
-- A core that receives an Inv for a line whose GetX waits for data or for its
-  GrantM holds the Inv until its request has completed, and then acts on it.
-- A core that receives an Inv while its GetS waits for data acknowledges at
-  once, and uses the data for the waiting load only.
+- A core whose own request for a line waits for its answer acknowledges an
+  Inv for that line at once, drops any S or O copy and keeps waiting. Such an
+  Inv always belongs to an earlier transaction, because the slice delivers
+  in order and keeps a line busy from the lookup until the completion, so the
+  answer that follows is installed as granted. Holding the Inv instead can
+  deadlock: two GetX to one line, the second requester's Inv held while its
+  own request is retried.
 - A core that owns the line writes its data back to memory before it
   acknowledges an Inv.
 - A core answers Retry by sending the request again.
