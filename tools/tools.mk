@@ -30,18 +30,19 @@ endef
 # Warnings of a constraint that matches nothing
 PNR_UNMATCHED := \[WARNING STA-[0-9]+\] .*(not found|does nothing)
 
-# Run one layout script: $(call run_pnr,BLOCK,STAGE[,CORNER])
-# Stage scripts read BLOCK, BUILD_DIR and CORNER from the environment.
+# Run one layout script: $(call run_pnr,BLOCK,STAGE[,CORNER[,MODE]])
+# Stage scripts read BLOCK, BUILD_DIR, CORNER and MODE from the environment.
+run_pnr_log = $(BUILD)/$(1)/$(2)$(if $(3),_$(3))$(if $(4),_$(4)).log
 define run_pnr
-	@echo "layout: $(1) $(2) $(3)"
+	@echo "layout: $(1) $(2) $(3) $(4)"
 	@mkdir -p $(BUILD)/$(1)
 	@env BLOCK=$(1) BUILD_DIR=$(BUILD)/$(1) THREADS=$(THREADS) VTS='$(VTS)' MACROS='$(MACROS_$(1))' CORNER='$(3)' \
-	    $(PNR) -no_init -no_splash -exit -threads $(THREADS) \
-	    -log $(BUILD)/$(1)/$(2)$(if $(3),_$(3)).log flow/$(1)/$(2).tcl > /dev/null 2>&1 \
-	    || { tail -30 $(BUILD)/$(1)/$(2)$(if $(3),_$(3)).log; exit 1; }
-	@if grep -E '$(PNR_UNMATCHED)' $(BUILD)/$(1)/$(2)$(if $(3),_$(3)).log; then \
+	    MODE='$(4)' $(PNR) -no_init -no_splash -exit -threads $(THREADS) \
+	    -log $(call run_pnr_log,$(1),$(2),$(3),$(4)) flow/$(1)/$(2).tcl > /dev/null 2>&1 \
+	    || { tail -30 $(call run_pnr_log,$(1),$(2),$(3),$(4)); exit 1; }
+	@if grep -E '$(PNR_UNMATCHED)' $(call run_pnr_log,$(1),$(2),$(3),$(4)); then \
 	    echo "$(2): a constraint matches nothing"; rm -f $(BUILD)/$(1)/$(2).def; exit 1; fi
-	@grep -A8 '^$(2):$$' $(BUILD)/$(1)/$(2)$(if $(3),_$(3)).log || true
+	@grep -A8 '^$(2):$$' $(call run_pnr_log,$(1),$(2),$(3),$(4)) || true
 endef
 
 # Tool versions for the run records
