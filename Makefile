@@ -5,8 +5,9 @@ THREADS := 4
 VTS := LVT RVT SLVT
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE all model test synth-dir_bank synth-fisher_dir floorplan-dir_bank place-dir_bank clock-dir_bank views-dir_bank \
-        eqcheck-dir_bank check-floorplan-dir_bank check-floorplan-cases early-dir_bank
+.PHONY: FORCE all model test synth-dir_bank synth-fisher_dir floorplan-dir_bank place-dir_bank clock-dir_bank \
+        route-dir_bank final-dir_bank views-dir_bank handoff-dir_bank power-sources-dir_bank image-dir_bank \
+        signoff-dir_bank eqcheck-dir_bank check-floorplan-dir_bank check-floorplan-cases early-dir_bank
 
 all: place-dir_bank
 
@@ -38,6 +39,12 @@ design_includes = $(call json_list,$(1),inc)
 # Slow-corner Liberty of the kit and of a level's macros
 kit_libs = $(shell printf '%s\n' 'source flow/common/platform.tcl' 'puts [corner_libs SS {$(VTS)}]' \
     'foreach name {$(MACROS_$(1))} { puts [macro_lib $$name] }' | tclsh)
+
+# Kit files for the GDS merge
+kit_value = $(shell printf '%s\n' 'source flow/common/platform.tcl' 'puts $$$(1)' | tclsh)
+kit_lefs = $(shell printf '%s\n' 'source flow/common/platform.tcl' 'puts $$tech_lef' 'puts [join [cell_lefs {$(VTS)}]]' \
+    'foreach name {$(MACROS_$(1))} { puts [macro_lef $$name] }' | tclsh)
+kit_cell_gds = $(shell printf '%s\n' 'source flow/common/platform.tcl' 'puts [join [cell_gds {$(VTS)}]]' | tclsh)
 empty :=
 space := $(empty) $(empty)
 comma := ,
@@ -98,16 +105,71 @@ $(BANK)/clock.inputs: $(BANK)/place.def FORCE
 $(BANK)/clock.def: $(BANK)/clock.inputs
 	$(call run_pnr,dir_bank,clock)
 
+route-dir_bank: $(BANK)/route.def
+
+$(BANK)/route.inputs: $(BANK)/clock.def FORCE
+	$(call update_stamp,$@,$(BANK)/clock.def flow/dir_bank/route.tcl $(BANK_FLOW),$(VTS) $(MACROS_dir_bank) $(THREADS))
+
+$(BANK)/route.def: $(BANK)/route.inputs
+	$(call run_pnr,dir_bank,route)
+
+final-dir_bank: $(BANK)/final.gds
+
+$(BANK)/final.inputs: $(BANK)/route.def FORCE
+	$(call update_stamp,$@,$(BANK)/route.def flow/dir_bank/final.tcl $(BANK_FLOW),$(VTS) $(MACROS_dir_bank) $(THREADS))
+
+$(BANK)/final.def: $(BANK)/final.inputs
+	$(call run_pnr,dir_bank,final)
+
+# Stream the routed bank with the kit's cell layouts
+# The SRAMs have no layout in the kit, so their cells stay empty.
+$(BANK)/final.gds: $(BANK)/final.def scripts/merge_gds.py
+	python3 scripts/merge_gds.py --def $< --top dir_bank --tech $(call kit_value,klayout_tech) \
+	    $(addprefix --lef ,$(call kit_lefs,dir_bank)) $(addprefix --gds ,$(call kit_cell_gds)) \
+	    --allow-empty 'fakeram.*' --out $@ > $(BANK)/final_gds.log \
+	    || { cat $(BANK)/final_gds.log; exit 1; }
+	@tail -3 $(BANK)/final_gds.log
+
 # Bank views for the top, one session a corner
 views-dir_bank: $(BANK)/views/dir_bank_ss.lib
 
-$(BANK)/views.inputs: $(BANK)/clock.def FORCE
-	$(call update_stamp,$@,$(BANK)/clock.def flow/dir_bank/views.tcl $(BANK_FLOW),$(VTS) $(MACROS_dir_bank) $(THREADS))
+$(BANK)/views.inputs: $(BANK)/final.def FORCE
+	$(call update_stamp,$@,$(BANK)/final.def flow/dir_bank/views.tcl flow/dir_bank/modes.tcl \
+	    constraints/dir_bank_shift.sdc $(BANK_FLOW),$(VTS) $(MACROS_dir_bank) $(THREADS))
 
 $(BANK)/views/dir_bank_ss.lib: $(BANK)/views.inputs
 	$(call run_pnr,dir_bank,views,FF)
 	$(call run_pnr,dir_bank,views,TT)
 	$(call run_pnr,dir_bank,views,SS)
+	$(call run_pnr,dir_bank,modes,,func)
+	$(call run_pnr,dir_bank,modes,,shift)
+
+# Picture of the routed bank for the documents
+image-dir_bank: $(BANK)/final.gds
+	@mkdir -p doc/images
+	python3 scripts/layout_image.py --gds $< --top dir_bank --width 600 --out doc/images/dir_bank.png
+
+# Feed points of the bank's grid at the top's M7 straps, for the IR check
+power-sources-dir_bank: $(BANK)/final.def
+	python3 scripts/bank_power_sources.py --def $< --out signoff/dir_bank.power.toml
+
+# Hand-off set of the routed bank
+HANDOFF_BANK := $(BUILD)/handoff/dir_bank
+handoff-dir_bank: $(BANK)/views/dir_bank_ss.lib $(BANK)/final.gds
+	@rm -rf $(HANDOFF_BANK)
+	@mkdir -p $(HANDOFF_BANK)
+	cp $(BANK)/final.gds $(HANDOFF_BANK)/dir_bank.gds
+	cp $(BANK)/final.v $(HANDOFF_BANK)/dir_bank.v
+	cp $(BANK)/views/dir_bank.lef $(HANDOFF_BANK)/dir_bank.lef
+	@for name in ss tt ff; do \
+	    cp $(BANK)/views/dir_bank_$$name.lib $(BANK)/views/dir_bank_$$name.spef $(HANDOFF_BANK)/ || exit 1; done
+	@for mode in func shift; do cp $(BANK)/views/dir_bank_$$mode.sdc $(HANDOFF_BANK)/ || exit 1; done
+	@cd $(HANDOFF_BANK) && sha256sum * > SHA256SUMS
+	@echo "handoff-dir_bank: $$(ls $(HANDOFF_BANK) | wc -l) files in $(HANDOFF_BANK)"
+
+# Whole sign-off run of the routed bank
+signoff-dir_bank: handoff-dir_bank
+	signoff run signoff/dir_bank.toml --out $(BUILD)/flow/signoff-bank -j $(THREADS)
 
 # Equivalence of the placed bank with its RTL
 eqcheck-dir_bank: $(BANK)/place.def

@@ -259,7 +259,7 @@ def next_stop(layout, readers, output_net, net, index):
             master = layout.components.get(inst, {}).get("master", "")
             if pin == "SI" and master.startswith("SDFH"):
                 return "flop", inst
-            if pin == "A" and re.match(r"(BUF|INV|HB)", master) and inst in output_net:
+            if pin == "A" and re.match(r"(CK)?(BUF|INV)|HB", master) and inst in output_net:
                 queue.append(output_net[inst])
     return None
 

@@ -1,5 +1,5 @@
 # Directory bank partition: sign-off configuration
-include = "signoff/dir_bank.limits.toml"
+include = ["signoff/dir_bank.limits.toml", "signoff/dir_bank.power.toml"]
 design = "designs/dir_bank.json"
 
 [files]

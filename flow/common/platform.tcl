@@ -12,6 +12,7 @@ set tracks_tcl [file join $platform_dir openRoad make_tracks.tcl]
 set rc_tcl [file join $platform_dir setRC.tcl]
 set rcx_rules [file join $platform_dir rcx_patterns.rules]
 set site_name asap7sc7p5t
+set klayout_tech [file join $platform_dir KLayout asap7.lyt]
 
 # Find the cell LEF of each flavour
 proc cell_lefs {vts} {
@@ -21,6 +22,16 @@ proc cell_lefs {vts} {
         lappend lefs [lindex [lsort [glob $::platform_lef_dir/asap7sc7p5t_28_${tag}_1x_*.lef]] 0]
     }
     return $lefs
+}
+
+# Find the cell GDS of each flavour
+proc cell_gds {vts} {
+    set files {}
+    foreach vt $vts {
+        set tag [lindex [dict get $::vt_tags $vt] 0]
+        lappend files [lindex [lsort [glob $::platform_dir/gds/asap7sc7p5t_28_${tag}_*.gds]] 0]
+    }
+    return $files
 }
 
 # Find the Liberty files of one corner (SS, TT or FF)

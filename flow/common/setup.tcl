@@ -102,7 +102,7 @@ proc report_flavours {path} {
     set total 0
     foreach inst [[ord::get_db_block] getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock] || [string match TAPCELL* [$master getName]]} continue
+        if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} continue
         if {![regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> tag]} continue
         dict incr counts $tag
         incr total

@@ -34,10 +34,9 @@ set max_routing_layer M6
 set clock_min_routing_layer M4
 
 # Global route room kept back per layer
-# M2 keeps the most for pin access. M6 already loses a third of its tracks
-# to the straps, so it keeps the least.
+# M2 keeps the most for pin access. M6 already gives a large share of its
+# tracks to the supply straps, so it keeps the least.
 set route_adjustments {M2 0.4 M3 0.3 M4 0.2 M5 0.2 M6 0.15}
-set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # Placement
 set place_density 0.62

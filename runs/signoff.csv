@@ -1,0 +1,18 @@
+name,figure,value
+dir_bank,bench_acks_per_kcycle,1000
+dir_bank,bench_completion_wait_cycles,8
+dir_bank,bench_max_latency_cycles,9
+dir_bank,bench_passthrough_cycles,2
+dir_bank,bench_requests_per_kcycle,1000
+dir_bank,cell_area_um2,1257.82
+dir_bank,core_area_um2,11811
+dir_bank,die_area_um2,12296.1
+dir_bank,excepted_endpoints,0
+dir_bank,exceptions,2
+dir_bank,hold_slack_ns,0.012076
+dir_bank,period_ns,1.25
+dir_bank,power_mw,64.1997
+dir_bank,setup_slack_ns,0.079644
+dir_bank,synth_cells,6803
+dir_bank,timed_endpoints,5376
+dir_bank,wire_length_um,120964
