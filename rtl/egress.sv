@@ -211,6 +211,7 @@ module egress
 
   queue_ram u_egress_queue (
     .clk           (clk),
+    .rst_n         (rst_n),
     .read_enable   (ram_read_enable),
     .read_address  (ram_read_address),
     .read_data     (ram_read_data),

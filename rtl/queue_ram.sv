@@ -1,6 +1,7 @@
 // Queue SRAM wrapper, 128 x 64 two-port
 module queue_ram (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        read_enable,
   input  logic [6:0]  read_address,
   output logic [63:0] read_data,
@@ -23,21 +24,22 @@ module queue_ram (
 
 `ifndef SYNTHESIS
   // Check that no edge reads the word it writes, because the macro leaves that read undefined
-  // Checking starts at the first idle edge, which reset brings, because state before reset is arbitrary.
-  logic checking;
+  // rst_n serves this check only. The controls are arbitrary until reset has acted, so the
+  // check starts once reset has been seen asserted and released.
+  logic reset_seen;
 
   initial begin
-    checking = 1'b0;
+    reset_seen = 1'b0;
   end
 
   always @(posedge clk) begin
-    if (read_enable === 1'b0 && write_enable === 1'b0) begin
-      checking <= 1'b1;
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
     end
   end
 
   always @(posedge clk) begin
-    if (checking && read_enable === 1'b1 && write_enable === 1'b1 && read_address == write_address) begin
+    if (reset_seen && rst_n === 1'b1 && read_enable === 1'b1 && write_enable === 1'b1 && read_address == write_address) begin
       $error("queue_ram: read and write of address %0d on one edge", read_address);
     end
   end

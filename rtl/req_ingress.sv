@@ -103,6 +103,7 @@ module req_ingress
 
   queue_ram u_request_queue (
     .clk           (clk),
+    .rst_n         (rst_n),
     .read_enable   (ram_read_enable),
     .read_address  (ram_read_address),
     .read_data     (ram_read_data),
