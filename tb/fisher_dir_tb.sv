@@ -168,6 +168,8 @@ module fisher_dir_tb;
   longint messages_received = 0;
   longint last_message_edge = -1;
   int held_entries = 0;
+  int withhold_credits = 0;
+  int credits_withheld = 0;
 
   // Passthrough history
   logic [287:0] w2e_history [4];
@@ -202,6 +204,7 @@ module fisher_dir_tb;
     pulses_mature = 0;
     messages_received = 0;
     held_entries = 0;
+    credits_withheld = 0;
     expected_drop_ack = 0;
     expected_drop_credit = 0;
     expected_drop_request = 0;
@@ -339,7 +342,8 @@ module fisher_dir_tb;
       end
       for (int i = free_edges.size() - 1; i >= 0; i--) begin
         if (free_edges[i] <= now) begin
-          credit_pulses_due++;
+          if (credits_withheld < withhold_credits) credits_withheld++;
+          else credit_pulses_due++;
           free_edges.delete(i);
         end
       end
@@ -544,6 +548,15 @@ module fisher_dir_tb;
   endtask
 
   // Sequencing helpers
+
+  // Change the mesh's buffer depth after the start by keeping back or returning egress credits
+  function automatic void set_mesh_depth(int depth);
+    withhold_credits = 64 - depth;
+    if (credits_withheld > withhold_credits) begin
+      credit_pulses_due += credits_withheld - withhold_credits;
+      credits_withheld = withhold_credits;
+    end
+  endfunction
 
   task automatic cycles(int count);
     repeat (count) @(posedge clk);
@@ -932,6 +945,91 @@ module fisher_dir_tb;
       model.max_latency = 0;
     end
 
+    // Sweep single writes across the end of a core reset
+    // The APB side sees the end of the reset two pclk edges late, so an access that starts in
+    // that window must still either fail without effect or succeed in full.
+    for (int offset = -5; offset <= 2; offset++) begin
+      bit [31:0] written = 32'hA5C3_0000 | 32'(offset + 5);
+      @(posedge pclk);
+      fork
+        begin
+          #(1.5 + 0.6 * (offset + 5));
+          rst_n = 1'b0;
+          #(50.0);
+          rst_n = 1'b1;
+        end
+        begin
+          repeat (5 + offset) @(posedge pclk);
+          apb_access(1'b1, REG_INJ_MASK_LO, written, rdata, slverr, completed);
+        end
+      join
+      apb_read(REG_INJ_MASK_LO, value);
+      if (!completed) model.fail($sformatf("write at offset %0d across the end of rst_n did not complete", offset));
+      if (value !== (slverr ? 32'h0 : written)) begin
+        model.fail($sformatf("write at offset %0d across the end of rst_n: pslverr %b, register reads %08h", offset,
+                             slverr, value));
+      end
+    end
+    $display("[%0d] reset_core: writes across the end of rst_n failed without effect or took effect", now);
+    wait_ready();
+
+    // Read STATUS across the end of the reset sweep
+    // The banks leave reset together and sweep for the same 512 cycles, so their ready bits must
+    // read alike. Each trial moves the read two clk cycles later against the rise of ready.
+    begin
+      int reads_ready = 0;
+      int reads_waiting = 0;
+      for (int trial = 0; trial < 16; trial++) begin
+        @(posedge pclk);
+        fork
+          begin
+            #(1.0 + 2.5 * (3 - trial % 4));
+            rst_n = 1'b0;
+            #(50.0);
+            rst_n = 1'b1;
+          end
+          begin
+            repeat (64 + trial / 4) @(posedge pclk);
+            apb_read(REG_STATUS, value);
+            if (model.verbose) $display("[%0d] STATUS trial %0d reads %02h", now, trial, value[7:0]);
+            if ((value[7:4] != 4'h0 && value[7:4] != 4'hF) || value[0] != &value[7:4]) begin
+              model.fail($sformatf("STATUS %02h at trial %0d: bank ready bits differ", value[7:0], trial));
+            end
+            if (value[0]) reads_ready++;
+            else reads_waiting++;
+          end
+        join
+      end
+      if (reads_ready == 0 || reads_waiting == 0) begin
+        model.fail($sformatf("STATUS reads missed the end of the sweep: %0d ready, %0d waiting", reads_ready,
+                             reads_waiting));
+      end
+      $display("[%0d] reset_core: STATUS read across the end of the sweep, %0d ready and %0d waiting", now,
+               reads_ready, reads_waiting);
+    end
+    wait_ready();
+
+    // Pulse rst_n for one clk edge while an access waits for the core, out of specification
+    // The APB side misses so short a reset and keeps its request high. The core must refuse the
+    // request with pslverr instead of hanging or replaying it.
+    fork
+      apb_access(1'b1, REG_SENSOR_INTERVAL, 32'd99, rdata, slverr, completed);
+      begin
+        repeat (4) @(posedge pclk);
+        #(1.0);
+        rst_n = 1'b0;
+        #(1.5);
+        rst_n = 1'b1;
+      end
+    join
+    if (!completed || !slverr) begin
+      model.fail($sformatf("access across a short rst_n pulse: completed %b pslverr %b, expected pslverr", completed,
+                           slverr));
+    end
+    wait_ready();
+    apb_expect(REG_SENSOR_INTERVAL, 0);
+    $display("[%0d] reset_core: short rst_n pulse (out of specification) refused with pslverr", now);
+
     // Reset the core during an APB write
     fork
       apb_access(1'b1, REG_SENSOR_INTERVAL, 32'd55, rdata, slverr, completed);
@@ -1116,6 +1214,21 @@ module fisher_dir_tb;
     wait_idle();
     $display("[%0d] recall: victim with every core as holder", now);
 
+    // Follow a write of every way at once with requests to the same line
+    // Each group reaches its bank at one per cycle, so every lookup after the first sees the
+    // update before it is written.
+    for (int w = 0; w < 8; w++) begin
+      for (int b = 0; b < 4; b++) begin
+        bit [41:0] line = line_at(b, 150 + b, 900 + w);
+        send(REQ_GETS, 6'(2 * w), line);
+        send(REQ_GETX, 6'(2 * w), line);
+        send(REQ_GETS, 6'(40 + w), line);
+        send(REQ_GETS, 6'(20 + w), line);
+      end
+      wait_idle();
+    end
+    $display("[%0d] recall: back-to-back requests to one line in every way done", now);
+
     // Stream same-set requests over three banks
     for (int round = 0; round < 6; round++) begin
       for (int i = 0; i < 30; i++) begin
@@ -1212,6 +1325,18 @@ module fisher_dir_tb;
       wait_idle(30);
     end
     $display("[%0d] backpressure: drain races done", now);
+
+    // Race the drain with a single egress credit, so the stage waits and the queue empties often
+    set_mesh_depth(1);
+    free_delay_max = 3;
+    for (int i = 0; i < 400; i++) begin
+      send(REQ_GETS, 6'(4 + i % 10), resident[2][pick(0, 7)]);
+      cycles(pick(0, 9));
+    end
+    wait_idle(60, 100000);
+    set_mesh_depth(64);
+    free_delay_max = 0;
+    $display("[%0d] backpressure: drain races with one egress credit done", now);
 
     // Complete a transaction under full-rate requests
     hold_acks = 1'b1;
@@ -1378,8 +1503,48 @@ module fisher_dir_tb;
     wait_idle();
     apb_expect(REG_ERR_CORRECTED, 1, 32'hFFFF);
     apb_write(REG_ERR_UNCORRECTABLE, 0);
+    model.err_uncorrectable = 0;
     apb_expect(REG_ERR_UNCORRECTABLE, 0, 32'hFFFF);
     apb_expect(REG_INJ_CTRL, 32'h3);
+    apb_write(REG_IRQ_STATUS, 1);
+
+    // Correct a single-bit error in every way of every bank
+    $display("[%0d] errors: single-bit error in every way", now);
+    apb_write(REG_ERR_CORRECTED, 0);
+    model.err_corrected = 0;
+    for (int b = 0; b < 4; b++) begin
+      for (int w = 0; w < 8; w++) begin
+        arm_injection(b, 64'd1 << (1 + 8 * w + b));
+        send(REQ_GETS, 6'(24 + w), line_at(b, 100 + b, 800 + w));
+        wait_idle();
+        if (model.injected_way != w) begin
+          model.fail($sformatf("model injected way %0d, expected %0d", model.injected_way, w));
+        end
+      end
+      send(REQ_GETS, 6'd40, line_at(b, 100 + b, 807));
+      wait_idle();
+    end
+    apb_expect(REG_ERR_CORRECTED, 32'(model.err_corrected), 32'hFFFF);
+    apb_expect(REG_ERR_UNCORRECTABLE, 32'(model.err_uncorrectable), 32'hFFFF);
+
+    // Make every way uncorrectable in turn, from way 7 down, so each is the lowest in ERR_LAST
+    $display("[%0d] errors: uncorrectable entry in every way", now);
+    for (int b = 0; b < 4; b++) begin
+      for (int w = 0; w < 8; w++) send(REQ_GETS, 6'(24 + w), line_at(b, 110 + b, 820 + w));
+      wait_idle();
+      for (int w = 7; w >= 0; w--) begin
+        arm_injection(b, 64'h21 << (2 + 7 * w));
+        send(REQ_GETX, 6'(24 + w), line_at(b, 110 + b, 820 + w));
+        wait_idle();
+        send(REQ_GETS, 6'(24 + w), line_at(b, 110 + b, 820 + w));
+        wait_idle();
+        apb_expect(REG_ERR_LAST, model.err_last);
+        if (model.err_last[2:0] != 3'(w)) begin
+          model.fail($sformatf("model ERR_LAST way %0d, expected %0d", model.err_last[2:0], w));
+        end
+      end
+    end
+    apb_expect(REG_ERR_UNCORRECTABLE, 32'(model.err_uncorrectable), 32'hFFFF);
     apb_write(REG_IRQ_STATUS, 1);
     probe_all(6'd60);
     model.check_consistency();
@@ -1578,7 +1743,7 @@ module fisher_dir_tb;
           hold_egress = 1'b1;
           cycles(pick(5, 80));
           hold_egress = 1'b0;
-          mesh_depth = pick(2, 64);
+          set_mesh_depth(pick(2, 64));
         end
       end
       begin
@@ -1597,6 +1762,7 @@ module fisher_dir_tb;
     join
     hold_egress = 1'b0;
     hold_acks = 1'b0;
+    set_mesh_depth(64);
     wait_idle(60, 100000);
     $display("[%0d] random: %0d requests answered, %0d messages, %0d completions", now, model.requests_done,
              model.messages_seen, model.completions_seen);

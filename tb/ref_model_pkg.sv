@@ -558,6 +558,11 @@ package ref_model_pkg;
       end
       c.unblocked_ways = '0;
       if (c.written_way >= 0 && unblocked[c.written_way]) c.unblocked_ways[c.written_way] = 1'b1;
+
+      // A lookup that writes its set writes back every corrected way
+      if (c.written_way >= 0) begin
+        for (int w = 0; w < WAYS; w++) c.next_set.way[w].single_error = 1'b0;
+      end
       return c;
     endfunction
 
