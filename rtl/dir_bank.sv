@@ -571,14 +571,27 @@ module dir_bank
   end
 
   // Check the issue rule and unique tags
+  // The checks wait for a reset seen at the port, because state before it is arbitrary.
 `ifndef SYNTHESIS
-  assert property (@(posedge clk) disable iff (reset_local) op_valid |-> ready)
+  logic checking;
+
+  initial begin
+    checking = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      checking <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (reset_local || !rst_n || !checking) op_valid |-> ready)
     else $error("dir_bank: operation before ready");
-  assert property (@(posedge clk) disable iff (reset_local) input_valid |-> !$past(input_valid))
+  assert property (@(posedge clk) disable iff (reset_local || !rst_n || !checking) input_valid |-> !$past(input_valid))
     else $error("dir_bank: operations one cycle apart");
-  assert property (@(posedge clk) disable iff (reset_local) input_valid && $past(input_valid, 3) |-> $past(input_valid, 2))
+  assert property (@(posedge clk) disable iff (reset_local || !rst_n || !checking) input_valid && $past(input_valid, 3) |-> $past(input_valid, 2))
     else $error("dir_bank: operations three cycles apart");
-  assert property (@(posedge clk) disable iff (reset_local) stage1_valid |-> $onehot0(stage1_match))
+  assert property (@(posedge clk) disable iff (reset_local || !rst_n || !checking) stage1_valid |-> $onehot0(stage1_match))
     else $error("dir_bank: tag matches in two ways");
 `endif
 
