@@ -25,7 +25,8 @@ SDC_dir_bank := constraints/dir_bank_func.sdc
 SDC_fisher_dir ?= constraints/fisher_dir_func.sdc
 
 # Checks that make test runs, in order
-TEST_TARGETS := check-floorplan-cases place-dir_bank eqcheck-dir_bank check-floorplan-dir_bank early-dir_bank
+TEST_TARGETS := check-floorplan-cases test-check-floorplan-fisher_dir xcheck xcheck-cases scan-check-cases \
+    check-targets-cases place-dir_bank eqcheck-dir_bank check-floorplan-dir_bank early-dir_bank
 
 include tools/tools.mk
 -include flow/fisher_dir/top.mk
@@ -199,13 +200,37 @@ model:
 early-dir_bank: $(BANK)/place.def
 	signoff run signoff/dir_bank.toml --early $(BANK)/place.def --out $(BUILD)/flow/signoff-early-bank
 
+# Function checks of each level: testbench, coverage and mutants
+FUNCTION_CHECKS := lock,design,bench,coverage,mutants
+.PHONY: function-dir_bank function-fisher_dir check-targets-cases model-faults
+function-dir_bank function-fisher_dir: function-%:
+	signoff run signoff/$*.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/function-$*
+
+# Show that the target check rejects planted faults
+check-targets-cases:
+	sh scripts/check_targets_cases.sh
+
+# Show that the protocol models see their seeded faults
+model-faults:
+	$(MAKE) -C model model-faults
+
 # Run every check, and go on past a failure
+# The function checks of both levels run beside the layout checks.
 test:
-	@passed=0; failed=0; \
+	@mkdir -p $(BUILD)/ci
+	@$(MAKE) --no-print-directory function-fisher_dir > $(BUILD)/ci/function-fisher_dir.log 2>&1 & top=$$!; \
+	$(MAKE) --no-print-directory function-dir_bank > $(BUILD)/ci/function-dir_bank.log 2>&1 & bank=$$!; \
+	passed=0; failed=0; \
 	for target in $(TEST_TARGETS); do \
 	    echo "test: $$target"; \
 	    if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "test: $$target failed"; fi; \
+	done; \
+	for job in "fisher_dir $$top" "dir_bank $$bank"; do \
+	    set -- $$job; \
+	    echo "test: function-$$1"; \
+	    if wait $$2; then passed=$$((passed + 1)); tail -n 8 $(BUILD)/ci/function-$$1.log; \
+	    else failed=$$((failed + 1)); cat $(BUILD)/ci/function-$$1.log; echo "test: function-$$1 failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; test $$failed -eq 0
 
