@@ -142,6 +142,7 @@ module dir_bank
   for (genvar way = 0; way < WAYS; way++) begin : g_way
     way_ram u_way_ram (
       .clk(clk),
+      .rst_n(rst_n),
       .ce_in(way_enable[way]),
       .we_in(way_write[way]),
       .read_in(input_valid),
@@ -153,6 +154,7 @@ module dir_bank
 
   lru_ram u_lru_ram (
     .clk(clk),
+    .rst_n(rst_n),
     .ce_in(lru_enable),
     .we_in(lru_write),
     .read_in(input_valid),
@@ -571,16 +573,23 @@ module dir_bank
   end
 
   // Check the issue rule and unique tags
-  // The checks wait for a reset seen at the port, because state before it is arbitrary.
+  // The checks start after reset has been low at the port for four cycles, because state
+  // before it is arbitrary and a synchronizer can glitch low from a random start.
 `ifndef SYNTHESIS
+  logic [1:0] reset_cycles;
   logic checking;
 
   initial begin
+    reset_cycles = 2'd0;
     checking = 1'b0;
   end
 
   always @(posedge clk) begin
-    if (rst_n === 1'b0) begin
+    if (rst_n !== 1'b0) begin
+      reset_cycles <= 2'd0;
+    end else if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end else begin
       checking <= 1'b1;
     end
   end

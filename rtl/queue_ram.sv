@@ -25,21 +25,27 @@ module queue_ram (
 `ifndef SYNTHESIS
   // Check that no edge reads the word it writes, because the macro leaves that read undefined
   // rst_n serves this check only. The controls are arbitrary until reset has acted, so the
-  // check starts once reset has been seen asserted and released.
-  logic reset_seen;
+  // check starts after reset has been low for four cycles.
+  logic [1:0] reset_cycles;
+  logic checking;
 
   initial begin
-    reset_seen = 1'b0;
+    reset_cycles = 2'd0;
+    checking = 1'b0;
   end
 
   always @(posedge clk) begin
-    if (rst_n === 1'b0) begin
-      reset_seen <= 1'b1;
+    if (rst_n !== 1'b0) begin
+      reset_cycles <= 2'd0;
+    end else if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end else begin
+      checking <= 1'b1;
     end
   end
 
   always @(posedge clk) begin
-    if (reset_seen && rst_n === 1'b1 && read_enable === 1'b1 && write_enable === 1'b1 && read_address == write_address) begin
+    if (checking && rst_n === 1'b1 && read_enable === 1'b1 && write_enable === 1'b1 && read_address == write_address) begin
       $error("queue_ram: read and write of address %0d on one edge", read_address);
     end
   end
