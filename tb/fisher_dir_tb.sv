@@ -112,6 +112,7 @@ module fisher_dir_tb;
   typedef struct {
     bit [63:0] data;
     bit timed;
+    longint not_before;
   } outgoing_t;
 
   typedef struct {
@@ -211,6 +212,210 @@ module fisher_dir_tb;
     model.reset();
   endfunction
 
+  // Core model for the lines of the directed counterexample cases
+  // The cores keep the rules for the cores: an Inv is acknowledged at once while the core's own
+  // request waits, and the answer that follows is installed as granted.
+  typedef enum bit [2:0] {
+    COPY_I,
+    COPY_S,
+    COPY_E,
+    COPY_M,
+    COPY_O
+  } copy_state_t;
+
+  typedef struct {
+    copy_state_t state;
+    bit waiting;
+    bit [1:0] opcode;
+    bit putting;
+    bit [41:0] line;
+  } copy_t;
+
+  bit [36:0] followed [$];
+  copy_t copies [bit [42:0]];
+  outgoing_t parked [$];
+  string case_trace [$];
+  int acks_while_waiting = 0;
+
+  function automatic bit is_followed(bit [41:0] line);
+    foreach (followed[i]) begin
+      if (followed[i] == line[41:5]) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic copy_t copy_of(bit [41:0] line, bit [5:0] core);
+    copy_t none;
+    if (copies.exists({line[41:5], core})) return copies[{line[41:5], core}];
+    none.state = COPY_I;
+    none.waiting = 1'b0;
+    none.opcode = REQ_GETS;
+    none.putting = 1'b0;
+    none.line = line;
+    return none;
+  endfunction
+
+  function automatic void store_copy(bit [41:0] line, bit [5:0] core, copy_t copy);
+    copies[{line[41:5], core}] = copy;
+  endfunction
+
+  function automatic string core_list(bit [63:0] mask);
+    string text = "";
+    for (int c = 0; c < 64; c++) begin
+      if (mask[c]) text = (text == "") ? $sformatf("%0d", c) : $sformatf("%s,%0d", text, c);
+    end
+    return text;
+  endfunction
+
+  function automatic string copy_name(copy_state_t state);
+    case (state)
+      COPY_S: return "S";
+      COPY_E: return "E";
+      COPY_M: return "M";
+      COPY_O: return "O";
+      default: return "I";
+    endcase
+  endfunction
+
+  function automatic void unexpected(bit [5:0] core, copy_t copy, message_t m);
+    string text = $sformatf("core %0d in %s", core, copy_name(copy.state));
+    if (copy.waiting) text = {text, " with ", opcode_name(copy.opcode), " waiting"};
+    if (copy.putting) text = {text, " with PutM in flight"};
+    model.fail({text, " does not expect ", message_text(m)});
+  endfunction
+
+  // Start following lines with every modelled core in I
+  function automatic void follow(bit [41:0] lines [$]);
+    followed.delete();
+    copies.delete();
+    parked.delete();
+    case_trace.delete();
+    foreach (lines[i]) followed.push_back(lines[i][41:5]);
+  endfunction
+
+  // Issue a request from a modelled core, or park it in the mesh until deliver_parked
+  task automatic core_request(bit [1:0] opcode, bit [5:0] core, bit [41:0] line, bit park = 1'b0);
+    copy_t copy = copy_of(line, core);
+    outgoing_t o;
+    if (copy.waiting || copy.putting) model.fail($sformatf("core %0d sends a second request for line %011h", core, line));
+    copy.line = line;
+    copy.opcode = opcode;
+    copy.waiting = (opcode != REQ_PUTM);
+
+    // Write the line back as the PutM leaves, and answer forwards until the PutAck
+    if (opcode == REQ_PUTM) begin
+      if (copy.state != COPY_E && copy.state != COPY_M && copy.state != COPY_O) begin
+        model.fail($sformatf("core %0d sends PutM for line %011h in %s", core, line, copy_name(copy.state)));
+      end
+      copy.state = COPY_I;
+      copy.putting = 1'b1;
+    end
+    store_copy(line, core, copy);
+    if (park) begin
+      o.data = make_request(opcode, core, line, 14'($urandom));
+      o.timed = 1'b0;
+      o.not_before = 0;
+      parked.push_back(o);
+    end else begin
+      send(opcode, core, line);
+    end
+  endtask
+
+  // Drop an S copy without a message
+  function automatic void core_drop(bit [5:0] core, bit [41:0] line);
+    copy_t copy = copy_of(line, core);
+    if (copy.state != COPY_S) model.fail($sformatf("core %0d drops line %011h in %s", core, line, copy_name(copy.state)));
+    copy.state = COPY_I;
+    store_copy(line, core, copy);
+  endfunction
+
+  function automatic void deliver_parked();
+    while (parked.size() > 0) send_queue.push_back(parked.pop_front());
+  endfunction
+
+  // Apply one egress message to the modelled cores
+  task automatic core_receive(message_t m);
+    bit [5:0] r = m.requester;
+    copy_t asker = copy_of(m.line, r);
+    copy_t copy;
+    case_trace.push_back($sformatf("%s to %s for %0d", message_name(m.kind), core_list(m.mask), r));
+    case (m.kind)
+      MSG_GRANT_S, MSG_GRANT_E, MSG_GRANT_M: begin
+        if (!asker.waiting || asker.opcode != (m.kind == MSG_GRANT_M ? REQ_GETX : REQ_GETS)) unexpected(r, asker, m);
+        asker.waiting = 1'b0;
+        asker.state = (m.kind == MSG_GRANT_S) ? COPY_S : (m.kind == MSG_GRANT_E) ? COPY_E : COPY_M;
+        store_copy(m.line, r, asker);
+      end
+      MSG_FWD_GETS, MSG_FWD_GETX: begin
+        for (int c = 0; c < 64; c++) begin
+          if (!m.mask[c]) continue;
+          copy = copy_of(m.line, 6'(c));
+          if (copy.state != COPY_E && copy.state != COPY_M && copy.state != COPY_O && !copy.putting) begin
+            unexpected(6'(c), copy, m);
+          end
+          if (copy.state != COPY_I) copy.state = (m.kind == MSG_FWD_GETS) ? COPY_O : COPY_I;
+          store_copy(m.line, 6'(c), copy);
+        end
+
+        // Take the owner's data; a GetX still waits for its GrantM
+        if (!asker.waiting || asker.opcode != (m.kind == MSG_FWD_GETS ? REQ_GETS : REQ_GETX)) unexpected(r, asker, m);
+        if (m.kind == MSG_FWD_GETS) begin
+          asker.state = COPY_S;
+          asker.waiting = 1'b0;
+        end
+        store_copy(m.line, r, asker);
+      end
+      MSG_INV: begin
+        for (int c = 0; c < 64; c++) begin
+          if (!m.mask[c]) continue;
+          copy = copy_of(m.line, 6'(c));
+          copy.state = COPY_I;
+          store_copy(m.line, 6'(c), copy);
+        end
+      end
+      MSG_RETRY: begin
+        if (!asker.waiting && !asker.putting) unexpected(r, asker, m);
+        else send(asker.opcode, r, asker.line);
+      end
+      default: begin
+        if (!asker.putting) unexpected(r, asker, m);
+        asker.putting = 1'b0;
+        store_copy(m.line, r, asker);
+      end
+    endcase
+  endtask
+
+  // Compare the messages of a case with their expected order; a final "+" or "*" lets a message repeat
+  function automatic void check_trace(string name, string expected [$]);
+    int position = 0;
+    bit matched = 1'b1;
+    string got = "";
+    string wanted = "";
+    foreach (expected[i]) begin
+      int last = expected[i].len() - 1;
+      bit many = (expected[i][last] == "+") || (expected[i][last] == "*");
+      string text = many ? expected[i].substr(0, last - 1) : expected[i];
+      int seen = 0;
+      while (position < case_trace.size() && case_trace[position] == text && (many || seen == 0)) begin
+        position++;
+        seen++;
+      end
+      if (seen == 0 && expected[i][last] != "*") matched = 1'b0;
+      wanted = (i == 0) ? expected[i] : {wanted, "; ", expected[i]};
+    end
+    if (position != case_trace.size()) matched = 1'b0;
+
+    // Print a repeated message once with its count
+    for (int i = 0; i < case_trace.size(); ) begin
+      int repeats = 1;
+      while (i + repeats < case_trace.size() && case_trace[i + repeats] == case_trace[i]) repeats++;
+      got = {got, (i == 0) ? "" : "; ", case_trace[i], (repeats > 1) ? $sformatf(" (%0d times)", repeats) : ""};
+      i += repeats;
+    end
+    if (!matched) model.fail($sformatf("%s: got %s; expected %s", name, got, wanted));
+    else $display("[%0d] %s: %s", now, name, got);
+  endfunction
+
   // Schedule the acknowledgments that the cores owe for one message
   function automatic void schedule_acks(message_t m);
     ack_t a;
@@ -221,6 +426,12 @@ module fisher_dir_tb;
         if (m.mask[c]) begin
           a.core = 6'(c);
           a.ready_edge = now + pick(ack_delay_min, ack_delay_max);
+
+          // A modelled core whose own request waits acknowledges at once
+          if (is_followed(m.line) && copy_of(m.line, 6'(c)).waiting) begin
+            a.ready_edge = now;
+            acks_while_waiting++;
+          end
           ack_queue.push_back(a);
         end
       end
@@ -331,6 +542,7 @@ module fisher_dir_tb;
         messages_received++;
         model.observe(m, now - 1);
         schedule_acks(m);
+        if (is_followed(m.line)) core_receive(m);
         if (hold_egress) held_entries++;
         else free_edges.push_back(now + pick(free_delay_min, free_delay_max));
       end
@@ -370,7 +582,7 @@ module fisher_dir_tb;
 
       // Send a request
       sent = 1'b0;
-      if (send_queue.size() > 0 && req_credits > 0) begin
+      if (send_queue.size() > 0 && req_credits > 0 && send_queue[0].not_before <= now) begin
         outgoing_t o;
         request_t r;
         o = send_queue.pop_front();
@@ -562,10 +774,11 @@ module fisher_dir_tb;
     repeat (count) @(posedge clk);
   endtask
 
-  task automatic send(bit [1:0] opcode, bit [5:0] core, bit [41:0] line, bit timed = 1'b0);
+  task automatic send(bit [1:0] opcode, bit [5:0] core, bit [41:0] line, bit timed = 1'b0, longint not_before = 0);
     outgoing_t o;
     o.data = make_request(opcode, core, line, 14'($urandom));
     o.timed = timed;
+    o.not_before = not_before;
     send_queue.push_back(o);
   endtask
 
@@ -1254,6 +1467,14 @@ module fisher_dir_tb;
     longint credits_before;
     longint wait_start;
     int completion_wait;
+    longint received_before;
+    int grant_banks [3] = '{0, 2, 3};
+    int held_requests;
+    int held_messages;
+    int credits_held;
+    int delayed_offset;
+    int first_seen;
+    int last_retried;
 
     start_up();
     ack_delay_min = 1;
@@ -1337,6 +1558,119 @@ module fisher_dir_tb;
     set_mesh_depth(64);
     free_delay_max = 0;
     $display("[%0d] backpressure: drain races with one egress credit done", now);
+
+    // Hold the next lookup while a completion keeps its egress entry and fewer than three are free
+    // The first fill has no transaction open and gives the number of messages at which lookups stop.
+    // The second keeps one completion entry reserved and must stop one message earlier.
+    for (int open = 0; open < 2; open++) begin
+      if (open) $display("[%0d] backpressure: egress queue filled with egress credits withheld, a completion held", now);
+      else $display("[%0d] backpressure: egress queue filled with egress credits withheld, no transaction open", now);
+      cycles(100);
+      if (pulses_counted - messages_received != 64) begin
+        model.fail($sformatf("slice holds %0d egress credits before the fill, expected 64",
+                             pulses_counted - messages_received));
+      end
+      hold_acks = 1'b1;
+      acks_before = acks_sent;
+      if (open) begin
+        send(REQ_GETX, 6'd62, shared[94]);
+        wait_for_messages(1, 500);
+      end
+      hold_egress = 1'b1;
+      received_before = messages_received;
+      credits_held = int'(pulses_counted + credit_pulses_due + free_edges.size() - messages_received);
+      for (int i = 0; i < 220; i++) send(REQ_GETS, 6'(3 + i % 12), resident[grant_banks[i % 3]][(i / 3) % 8]);
+      cycles(600);
+      apb_read(REG_OCCUPANCY, value);
+      $display("[%0d] backpressure: occupancy table %0d request %0d egress %0d, %0d messages sent", now, value[7:0],
+               value[15:8], value[23:16], messages_received - received_before);
+      if (messages_received - received_before != credits_held) begin
+        model.fail($sformatf("%0d messages on %0d egress credits", messages_received - received_before, credits_held));
+      end
+      if (value[7:0] != 8'(open) || value[23:16] < 8'd125 || value[15:8] == 0) begin
+        model.fail($sformatf("fill: table %0d, egress %0d, request queue %0d; expected %0d, at least 125 and some held",
+                             value[7:0], value[23:16], value[15:8], open));
+      end
+      if (open && value[23:16] != held_messages - 1) begin
+        model.fail($sformatf("lookups stopped at %0d egress entries with a completion held, %0d without",
+                             value[23:16], held_messages));
+      end
+      held_requests = value[15:8];
+      held_messages = value[23:16];
+      cycles(200);
+      apb_expect(REG_OCCUPANCY, value, 32'hFF_FFFF);
+
+      // Let the completion into its entry while credits stay withheld
+      if (open) begin
+        credits_before = ack_credits_returned;
+        hold_acks = 1'b0;
+        cycles(300);
+        apb_read(REG_OCCUPANCY, value);
+        $display("[%0d] backpressure: after the last acknowledgment, table %0d request %0d egress %0d", now,
+                 value[7:0], value[15:8], value[23:16]);
+        if (acks_sent == acks_before || ack_credits_returned - credits_before != acks_sent - acks_before) begin
+          model.fail($sformatf("held completion: %0d acknowledgments sent, %0d credits returned",
+                               acks_sent - acks_before, ack_credits_returned - credits_before));
+        end
+        if (value[7:0] != 0 || value[23:16] != held_messages + 1 || value[15:8] != held_requests) begin
+          model.fail($sformatf("held completion: table %0d, egress %0d, request queue %0d; expected 0, %0d and %0d",
+                               value[7:0], value[23:16], value[15:8], held_messages + 1, held_requests));
+        end
+        if (messages_received - received_before != credits_held) begin
+          model.fail("held completion: message sent without a credit");
+        end
+      end
+      hold_acks = 1'b0;
+      hold_egress = 1'b0;
+      wait_idle(60, 100000);
+      $display("[%0d] backpressure: held lookups issued once credits returned", now);
+    end
+
+    // Complete a transaction in the cycle in which a lookup to another bank may issue
+    // Each trial moves the other bank's request one cycle against the completing acknowledgment,
+    // and sends a request to the completed line one cycle behind it.
+    // Mark an offset not yet found with 99, outside the sweep
+    delayed_offset = 99;
+    first_seen = 99;
+    last_retried = -99;
+    for (int offset = -3; offset <= 12; offset++) begin
+      bit [41:0] line = line_at(0, 200 + offset, 1300);
+      bit [41:0] other = line_at(1, 200 + offset, 1300);
+      longint release_edge;
+      int retried_before;
+      send(REQ_GETX, 6'd20, line);
+      wait_idle(30);
+      hold_acks = 1'b1;
+      send(REQ_GETX, 6'd21, line);
+      wait_for_messages(1, 200);
+      cycles(30);
+      release_edge = now + 10;
+      foreach (ack_queue[i]) ack_queue[i].ready_edge = release_edge;
+      hold_acks = 1'b0;
+      retried_before = model.retried.size();
+      send(REQ_GETS, 6'd22, other, 1'b1, release_edge + offset);
+      send(REQ_GETS, 6'd23, line, 1'b0, release_edge + offset + 1);
+      wait_idle(30);
+      if (model.verbose) begin
+        $display("[%0d] unblock trial %0d: latency %0d, %s", now, offset, model.last_latency,
+                 model.retried.size() > retried_before ? "Retry" : "unblock seen");
+      end
+      if (model.last_latency > 9) begin
+        if (model.last_latency > 10 || delayed_offset != 99) begin
+          model.fail($sformatf("unblock trial %0d: lookup to another bank took %0d cycles", offset,
+                               model.last_latency));
+        end
+        delayed_offset = offset;
+      end
+      if (model.retried.size() > retried_before) last_retried = offset;
+      else if (first_seen == 99) first_seen = offset;
+    end
+    $display("[%0d] backpressure: unblock sweep, lookup delayed at offset %0d, line seen unblocked from offset %0d",
+             now, delayed_offset, first_seen);
+    if (delayed_offset == 99 || first_seen != delayed_offset - 1 || last_retried >= first_seen) begin
+      model.fail($sformatf("unblock sweep: lookup delayed at offset %0d, unblock seen from %0d, last Retry at %0d",
+                           delayed_offset, first_seen, last_retried));
+    end
 
     // Complete a transaction under full-rate requests
     hold_acks = 1'b1;
@@ -1557,9 +1891,15 @@ module fisher_dir_tb;
     bit [41:0] y = line_at(1, 51, 62);
     bit [41:0] z = line_at(2, 52, 63);
     bit [41:0] w = line_at(3, 53, 64);
+    bit [41:0] waiting_line = line_at(0, 60, 65);
+    bit [41:0] granted_line = line_at(1, 61, 66);
+    bit [41:0] moved_line = line_at(2, 62, 67);
+    bit [41:0] lines [$];
     bit [31:0] value;
     longint received_before;
     int samples_before;
+    int acks_before;
+    entry_t entry;
 
     start_up();
 
@@ -1657,6 +1997,72 @@ module fisher_dir_tb;
     hold_acks = 1'b0;
     wait_idle();
     $display("[%0d] protocol: forwarded lines retried until the receipt", now);
+
+    // Acknowledge an Inv at once while the core's own GetX waits
+    lines.delete();
+    lines.push_back(waiting_line);
+    follow(lines);
+    core_request(REQ_GETX, 6'd1, waiting_line);
+    wait_idle();
+    core_request(REQ_GETS, 6'd0, waiting_line);
+    wait_idle();
+    case_trace.delete();
+    acks_before = acks_while_waiting;
+    core_request(REQ_GETX, 6'd1, waiting_line);
+    core_request(REQ_GETX, 6'd0, waiting_line);
+    wait_idle();
+    check_trace("protocol: Inv to a core whose GetX waits", {"Inv to 0 for 1", "Retry to 0 for 0+", "GrantM to 1 for 1",
+                "Retry to 0 for 0*", "FwdGetX to 1 for 0", "GrantM to 0 for 0"});
+    if (acks_while_waiting != acks_before + 1) begin
+      model.fail($sformatf("protocol: %0d Inv acknowledged while a GetX waited, expected 1",
+                           acks_while_waiting - acks_before));
+    end
+
+    // Grant E to a GetS that waited through an Inv, and forward to it later
+    lines.delete();
+    lines.push_back(granted_line);
+    follow(lines);
+    core_request(REQ_GETX, 6'd0, granted_line);
+    wait_idle();
+    core_request(REQ_GETS, 6'd1, granted_line);
+    wait_idle();
+    case_trace.delete();
+    core_drop(6'd1, granted_line);
+    core_request(REQ_GETS, 6'd1, granted_line, 1'b1);
+    core_request(REQ_GETX, 6'd0, granted_line);
+    wait_idle();
+    core_request(REQ_PUTM, 6'd0, granted_line);
+    wait_idle();
+    deliver_parked();
+    wait_idle();
+    core_request(REQ_GETS, 6'd16, granted_line);
+    wait_idle();
+    check_trace("protocol: GrantE after an Inv to a waiting GetS", {"Inv to 1 for 0", "GrantM to 0 for 0",
+                "PutAck to 0 for 0", "GrantE to 1 for 1", "FwdGetS to 1 for 16"});
+
+    // Acknowledge a PutM that arrives after the line has moved, with no change to the entry
+    lines.delete();
+    lines.push_back(moved_line);
+    follow(lines);
+    core_request(REQ_GETX, 6'd0, moved_line);
+    wait_idle();
+    case_trace.delete();
+    core_request(REQ_PUTM, 6'd0, moved_line, 1'b1);
+    core_request(REQ_GETX, 6'd1, moved_line);
+    wait_idle();
+    deliver_parked();
+    wait_idle();
+    entry = model.entry_of(moved_line);
+    if (entry.state != STATE_EM || entry.owner != 6'd1 || expand_holders(entry.format, entry.sharers) != 64'h2) begin
+      model.fail($sformatf("protocol: entry after the late PutM in state %0d owner %0d holders %016h", entry.state,
+                           entry.owner, expand_holders(entry.format, entry.sharers)));
+    end
+    core_request(REQ_GETS, 6'd16, moved_line);
+    wait_idle();
+    check_trace("protocol: PutAck after the line moved", {"FwdGetX to 0 for 1", "GrantM to 1 for 1", "PutAck to 0 for 0",
+                "FwdGetS to 1 for 16"});
+    lines.delete();
+    follow(lines);
 
     // Acknowledge transactions that are not in use
     begin

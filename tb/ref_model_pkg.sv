@@ -307,6 +307,7 @@ package ref_model_pkg;
 
     // Statistics
     int max_latency;
+    int last_latency;
     int latency_samples;
     int messages_seen;
     int completions_seen;
@@ -792,6 +793,7 @@ package ref_model_pkg;
         longint latency = at_edge - pending[bank][0].accept_edge;
         if (pending[bank][0].timed) begin
           latency_samples++;
+          last_latency = int'(latency);
           if (latency > max_latency) max_latency = int'(latency);
         end
       end
