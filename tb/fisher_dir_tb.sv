@@ -791,8 +791,14 @@ module fisher_dir_tb;
     longint start = now;
     forever begin
       @(posedge clk);
-      if (send_queue.size() == 0 && model.outstanding() == 0 && (hold_acks || ack_queue.size() == 0) &&
-          now - last_message_edge > quiet && now - last_ack_edge > quiet) break;
+      // Close requests whose last possible message is overdue
+      // A Retry sent while an unblock to the same set was in flight fits both orders, and only
+      // a later message from that bank tells them apart. A quiet slice sends none.
+      if (send_queue.size() == 0 && (hold_acks || ack_queue.size() == 0) &&
+          now - last_message_edge > quiet && now - last_ack_edge > quiet) begin
+        model.close_heads();
+        if (model.outstanding() == 0) break;
+      end
       if (now - start > limit) begin
         model.fail($sformatf("slice not idle after %0d cycles: %0d to send, %0d unanswered, %0d acks queued",
                              limit, send_queue.size(), model.outstanding(), ack_queue.size()));

@@ -995,7 +995,9 @@ package ref_model_pkg;
     endfunction
 
     // Close what an idle slice must have finished
-    function void settle();
+    // Commit each bank's head that some outcome already completes
+    // Call it only once the bank has been quiet for longer than a request's message train.
+    function void close_heads();
       for (int b = 0; b < BANKS; b++) begin
         if (heads[b].size() > 0) try_commit(b);
         if (heads[b].size() > 0) begin
@@ -1006,6 +1008,10 @@ package ref_model_pkg;
           if (done.size() > 0) commit(b, done);
         end
       end
+    endfunction
+
+    function void settle();
+      close_heads();
       foreach (txns[i]) begin
         transaction t = txns[i];
         set_t next [$];
