@@ -78,3 +78,11 @@ define run_eqcheck
 	    || { tail -5 $$(realpath $(BUILD)/$(1)/eqcheck)/eqcheck.log; exit 1; }
 	@grep -o 'Verdict: [A-Z-]* (exit [0-9])' $(BUILD)/$(1)/eqcheck/eqcheck.log
 endef
+
+# Run a layout-tool script outside the stage flow: $(call run_pnr_script,LOG,SCRIPT,VARIABLES)
+define run_pnr_script
+	@mkdir -p $(dir $(1))
+	@env THREADS=$(THREADS) VTS='$(VTS)' $(3) \
+	    $(PNR) -no_init -no_splash -exit -threads $(THREADS) -log $(1) $(2) > /dev/null 2>&1 \
+	    || { tail -30 $(1); exit 1; }
+endef
