@@ -249,3 +249,41 @@ xcheck-cases:
 # Show that the scan check rejects a broken chain
 scan-check-cases:
 	sh scripts/scan_shift_cases.sh
+
+# Flat timing of the top with its four bank copies, from each level's sign-off output
+.PHONY: flat-timing check-targets
+FLAT := $(BUILD)/targets/flat
+FLAT_TOP ?= $(BUILD)/signoff/fisher_dir
+FLAT_BANK ?= $(BUILD)/signoff/dir_bank
+FLAT_RUNS := func_SS func_FF shift_SS shift_FF
+flat_variables = FLAT_MODE=$(word 1,$(subst _, ,$(1))) FLAT_CORNER=$(word 2,$(subst _, ,$(1))) \
+    FLAT_TOP=$(FLAT_TOP) FLAT_BANK=$(FLAT_BANK) FLAT_OUT=$(FLAT) MACROS='$(MACROS_dir_bank) $(MACROS_fisher_dir)'
+
+flat-timing: $(addprefix $(FLAT)/,$(addsuffix .summary,$(FLAT_RUNS)))
+	@cat $^ > $(FLAT)/summary.rpt
+	@grep -E '^(run|parasitics|clocks|worst)' $(FLAT)/summary.rpt
+
+$(FLAT)/%.summary: FORCE
+	@echo "flat timing: $*"
+	$(call run_pnr_script,$(FLAT)/$*.log,flow/common/flat_timing.tcl,$(call flat_variables,$*))
+
+# Targets that sign-off does not measure, on both levels' sign-off output
+check-targets:
+	python3 scripts/check_targets.py --top $(FLAT_TOP) --bank $(FLAT_BANK) --flat $(FLAT)
+
+# Every level from its RTL to GDS, signed off, then the project's own checks
+# The top's sign-off reads the bank's run through its [[macro]] report.
+.PHONY: signoff handoff
+signoff:
+	$(MAKE) --no-print-directory signoff-dir_bank
+	$(MAKE) --no-print-directory handoff-fisher_dir
+	signoff run signoff/fisher_dir.toml --out $(BUILD)/top/signoff-top -j $(THREADS)
+	$(MAKE) --no-print-directory flat-timing check-targets FLAT_TOP=$(BUILD)/top/signoff-top FLAT_BANK=$(BUILD)/flow/signoff-bank
+	python3 scripts/xcheck.py dir_bank --netlist $(BANK)/final.v
+	python3 scripts/scan_shift_check.py --top dir_bank --netlist $(BANK)/final.v --report dir_bank=$(BANK)/place.log --out $(BUILD)/xcheck/scan_dir_bank
+	python3 scripts/xcheck.py fisher_dir --netlist $(TOP)/final.v --netlist $(BANK)/final.v
+	python3 scripts/scan_shift_check.py --top fisher_dir --netlist $(TOP)/final.v --netlist $(BANK)/final.v \
+	    --report fisher_dir=$(TOP)/place.log --report dir_bank=$(BANK)/place.log --out $(BUILD)/xcheck/scan_fisher_dir
+
+# Hand-off views of both levels
+handoff: handoff-dir_bank handoff-fisher_dir
