@@ -23,7 +23,11 @@ set_timing_derate -early 0.90 -cell_delay $estimated_macros
 set_timing_derate -late 1.10 -cell_delay $estimated_macros
 
 # Drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The top's timing views are written without drivers, because a view would
+# count the driver into every arc.
+if {![info exists ::block_views]} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 10 [all_outputs]
 
 # Port budgets from the mean clock arrival at the registers

@@ -110,3 +110,146 @@ named in the first column.
      - not routed
      - 4,980
      - 23,464
+   * - `bank-route-1 <bank-route-1.rst>`_
+     - 2026-12-20
+     - uncommitted
+     - ``dir_bank`` global route, RTL of commit 413e0f0, first grid
+     - +52.8
+     - 0
+     - -0.3 (FF)
+     - 20 edges
+     - not routed
+     - 7,203
+     - 8,291
+   * - `bank-route-1 <bank-route-1.rst>`_
+     - 2026-12-20
+     - uncommitted
+     - ``dir_bank`` detailed route, extracted, first grid
+     - +95.7
+     - 0
+     - +11.3 (FF)
+     - 20 edges
+     - 0
+     - 7,211
+     - 8,335
+   * - `bank-signoff-1 <bank-signoff-1.rst>`_
+     - 2026-12-20
+     - uncommitted
+     - ``dir_bank`` sign-off run 2, first grid: IR 0.735% against 0.5%
+     - +109.3 (sign-off)
+     - 0
+     - +12.1 (FF)
+     - 20 edges
+     - 0
+     - 7,211
+     - 8,335
+   * - `bank-signoff-1 <bank-signoff-1.rst>`_
+     - 2026-12-20
+     - uncommitted
+     - ``dir_bank`` global route, widened grid
+     - -59.3
+     - -492.2
+     - +0.6 (FF)
+     - 261 edges
+     - not routed
+     - 7,198
+     - 8,281
+   * - `bank-signoff-1 <bank-signoff-1.rst>`_
+     - 2026-12-20
+     - uncommitted
+     - ``dir_bank`` detailed route, extracted, widened grid
+     - +48.2
+     - 0
+     - +10.4 (FF)
+     - 261 edges
+     - 0
+     - 7,221
+     - 8,500
+   * - `bank-signoff-1 <bank-signoff-1.rst>`_
+     - 2026-12-20
+     - uncommitted
+     - ``dir_bank`` sign-off run 3, widened grid: IR 0.419%, fails gatesim and mutants only
+     - +59.0 (sign-off)
+     - 0
+     - +10.1 (FF)
+     - 261 edges
+     - 0
+     - 7,221
+     - 8,500
+   * - `bank-signoff-1 <bank-signoff-1.rst>`_
+     - 2026-12-20
+     - uncommitted
+     - ``dir_bank`` global route, widened grid, M6 straps 0.9 um higher
+     - -133.9
+     - -847.9
+     - +2.6 (FF)
+     - 256 edges
+     - not routed
+     - 7,260
+     - 8,976
+   * - `bank-signoff-1 <bank-signoff-1.rst>`_
+     - 2026-12-20
+     - uncommitted
+     - ``dir_bank`` detailed route, extracted, M6 straps 0.9 um higher
+     - +74.7
+     - 0
+     - +11.4 (FF)
+     - 256 edges
+     - 0
+     - 7,287
+     - 9,173
+   * - `bank-signoff-1 <bank-signoff-1.rst>`_
+     - 2026-12-20
+     - uncommitted
+     - ``dir_bank`` sign-off run 4: IR 0.409%, fails gatesim and mutants only
+     - +79.6 (sign-off)
+     - 0
+     - +12.1 (FF)
+     - 256 edges
+     - 0
+     - 7,287
+     - 9,173
+   * - `top-route-1 <top-route-1.rst>`_
+     - 2026-12-20
+     - uncommitted
+     - ``fisher_dir`` clock tree, bank pins balanced to the core registers
+     - +73.8
+     - 0
+     - +9.9 (FF)
+     - not routed
+     - not routed
+     - 5,520
+     - 28,419
+   * - `top-route-1 <top-route-1.rst>`_
+     - 2026-12-20
+     - uncommitted
+     - ``fisher_dir`` global route, repaired
+     - +81.0
+     - 0
+     - +11.4 (FF)
+     - 4 gcells
+     - not routed
+     - 5,821
+     - 31,132
+   * - `top-route-1 <top-route-1.rst>`_
+     - 2026-12-20
+     - uncommitted
+     - ``fisher_dir`` detailed route and GDS, not extracted (shorts)
+     - +60.5 (placement estimate)
+     - 0
+     - +8.7 (placement estimate)
+     - 4 gcells
+     - 809 markers
+     - 5,821
+     - 31,132
+   * - `top-signoff-1 <top-signoff-1.rst>`_
+     - 2026-12-20
+     - uncommitted
+     - ``fisher_dir`` detailed route and GDS with the queue SRAMs' grid and the 1.9 um M9 straps, not extracted (shorts)
+     - +103.2 (global route)
+     - 0
+     - +10.8 (FF, global route)
+     - 7 gcells
+     - 973 markers
+     - 5,726
+     - 29,986

@@ -1,5 +1,5 @@
 # Fisher-DIR slice top: sign-off configuration
-include = "signoff/fisher_dir.limits.toml"
+include = ["signoff/fisher_dir.limits.toml", "signoff/fisher_dir_power.toml"]
 design = "design.json"
 patience = 3
 
@@ -117,3 +117,57 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Inputs that the slice does not read
+[[allow]]
+what = "unread_input"
+names = ["req_data[50]", "req_data[51]", "req_data[52]", "req_data[53]", "req_data[54]", "req_data[55]", "req_data[56]", "req_data[57]", "req_data[58]", "req_data[59]", "req_data[60]", "req_data[61]", "req_data[62]", "req_data[63]"]
+reason = "request bits 63:50 are reserved and ignored (interface specification, Request port)"
+
+[[allow]]
+what = "unread_input"
+names = ["ack_data[5]", "ack_data[6]", "ack_data[7]", "ack_data[8]", "ack_data[9]", "ack_data[10]", "ack_data[11]", "ack_data[12]", "ack_data[13]", "ack_data[14]", "ack_data[15]"]
+reason = "acknowledgment bits 10:5 carry the responding core, which the slice does not check, and bits 15:11 are reserved (interface specification, Acknowledgment port)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the APB address is a byte address whose bits 1:0 are ignored (interface specification, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the APB slave starts an access on apb_psel in the setup phase and holds apb_pready low until its response, so its state machine needs no apb_penable"
+
+# Clock-domain crossings of the APB handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_apb_slave.request", "u_regs.u_core_port.ack", "u_regs.u_core_port.busy", "u_regs.u_registers.irq_line"]
+reason = "single handshake and interrupt bits, each into a two-flop synchronizer of the receiving clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_apb_slave.command_write", "u_regs.u_apb_slave.command_address", "u_regs.u_apb_slave.command_wdata"]
+reason = "the APB side holds the command words from the rise of request, and the core side captures them through a clock gate opened by the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_core_port.response_data", "u_regs.u_core_port.response_error"]
+reason = "the core side holds the response until the request falls, and the APB side takes it once the synchronized acknowledgment is high"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_core.first_stage"]
+reason = "the core reset input enters the two-flop reset synchronizer of clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_reset_apb.first_stage"]
+reason = "the APB reset input enters the two-flop reset synchronizer of pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_reset_core.rst_sync_n"]
+reason = "the APB side reads the core domain's reset state through its own two-flop synchronizer (u_core_reset_sync)"

@@ -110,9 +110,8 @@ foreach bank $banks {
     }
 }
 
-# Place the sensor east of the centre, pins north
-# The bank ports converge on the centre, so the sensor stands aside by the
-# offset, on the M5 grid so that its pins meet tracks.
+# Place the sensor at the offset from the centre, pins north
+# It stands on the M5 grid so that its pins meet tracks.
 set sensors [instances_of $sensor_master]
 if {[llength $sensors] != 1} { error "floorplan: [llength $sensors] instances of $sensor_master, expected 1" }
 set sensor [lindex $sensors 0]
@@ -190,10 +189,31 @@ dict for {side inst} $queues {
     puts [format "floorplan: %s at %.3f %.3f %s" [$inst getName] $x $y $orientation]
 }
 
+# Thin out the cells in the strips beside the sensor and the queue SRAMs
+# These strips carry the whole bus and the bank-port wires past the macros,
+# and cells there take the tracks that the router needs to get by.
+set corridors [list \
+    [list [expr {$sensor_x - $sensor_halo}] $band_bottom [expr {$sensor_x + $sensor_width + $sensor_halo}] \
+        [expr {$sensor_y - $sensor_halo}]] \
+    [list [expr {$sensor_x - $sensor_halo}] [expr {$sensor_y + $sensor_height + $sensor_halo + $sensor_capture_depth}] \
+        [expr {$sensor_x + $sensor_width + $sensor_halo}] $band_top]]
+dict for {side inst} $queues {
+    set box [$inst getBBox]
+    set low_x [expr {[microns [$box xMin]] - 1.08}]
+    set high_x [expr {[microns [$box xMax]] + 1.08}]
+    lappend corridors [list $low_x $band_bottom $high_x [expr {[microns [$box yMin]] - 1.08}]]
+    lappend corridors [list $low_x [expr {[microns [$box yMax]] + 1.08}] $high_x $band_top]
+}
+foreach box $corridors {
+    create_blockage -region $box -max_density $corridor_density
+}
+
 # Cut rows around the SRAMs and add taps
+# The rows stop well short of the SRAMs' sides, so that the wires from
+# their tightly spaced M4 pins can spread out before they turn.
 tapcell -tapcell_master TAPCELL[cell_suffix [lindex $vts 0]] \
     -endcap_master TAPCELL[cell_suffix [lindex $vts 0]] \
-    -distance $tap_distance -halo_width_x 1.08 -halo_width_y 1.08
+    -distance $tap_distance -halo_width_x $queue_pin_clearance -halo_width_y 1.08
 
 source flow/$block/pdn.tcl
 

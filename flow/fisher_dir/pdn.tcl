@@ -15,10 +15,11 @@ set sensor_centre_y [expr {$sensor_y + $sensor_height / 2}]
 set bump_x0 [expr {fmod($sensor_centre_x - $bump_pitch / 4, $bump_pitch)}]
 set bump_y0 [expr {fmod($sensor_centre_y, $bump_pitch)}]
 
-# Straps under the bumps on M9, one per bump column
-# Each is almost as wide as a bump, so the bump's square of feed points lies
-# on its own rail's metal only.
-set m9_width 8.0
+# Straps under the bumps on M9, four per bump column
+# The deck allows M9 no wider than 2 um, so each bump lands on four straps
+# that together span most of its width.
+set m9_width 1.9
+set m9_straps {-3.75 -1.25 1.25 3.75}
 set m8_width 1.6
 set m7_width 0.544
 
@@ -37,8 +38,10 @@ add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch 10.0 -offset 2.5 -sp
 # M8 and M9 mesh
 add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch 10.0 -offset 1.7 -spacing [expr {5.0 - $m8_width}]
 foreach {net shift} {VDD 0.0 VSS 20.0} {
-    set offset [expr {fmod($bump_x0 + $shift, $bump_pitch)}]
-    add_pdn_stripe -grid core -layer M9 -nets $net -width $m9_width -pitch $bump_pitch -offset $offset
+    foreach position $m9_straps {
+        set offset [expr {fmod($bump_x0 + $shift + $position + $bump_pitch, $bump_pitch)}]
+        add_pdn_stripe -grid core -layer M9 -nets $net -width $m9_width -pitch $bump_pitch -offset $offset
+    }
 }
 
 # Join the layers
@@ -58,31 +61,16 @@ add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
 define_pdn_grid -name sensor -voltage_domains CORE -macro -cells $sensor_master -halo {1.0 1.0 1.0 1.0}
 add_pdn_connect -grid sensor -layers {M7 M8}
 
-# Queue SRAMs: their M4 pins meet the M5 straps
+# Queue SRAMs: wide M5 and M7 straps over each join its M4 rails to the mesh
+# A single band strap over an SRAM carried all of its current, and the drop
+# there reached 5%. The straps keep clear of the pin edges on both sides, and
+# none is added on M6, which the bus needs to pass the SRAM.
 define_pdn_grid -name queue -voltage_domains CORE -macro -cells $queue_master -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid queue -layer M5 -width 0.504 -spacing 0.072 -pitch 2.4 -offset 1.2
+add_pdn_stripe -grid queue -layer M7 -width $m7_width -spacing 0.456 -pitch 2.0 -offset 1.2
 add_pdn_connect -grid queue -layers {M4 M5}
+add_pdn_connect -grid queue -layers {M5 M6}
+add_pdn_connect -grid queue -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid queue -layers {M7 M8}
 
 pdngen
-
-# Write the bump feed points for the IR analysis
-# Each bump is a 10 um square of points on its own M9 straps.
-set sources [open $build_dir/power_sources.toml w]
-puts $sources "\[power\]"
-foreach {net shift} {VDD 0.0 VSS 20.0} {
-    set points {}
-    for {set x [expr {$bump_x0 + $shift}]} {$x < $die_width} {set x [expr {$x + $bump_pitch}]} {
-        for {set y $bump_y0} {$y < $die_height} {set y [expr {$y + $bump_pitch}]} {
-            for {set dx [expr {-$m9_width / 2 + 0.5}]} {$dx <= $m9_width / 2 - 0.5} {set dx [expr {$dx + 1.75}]} {
-                for {set dy [expr {-$bump_size / 2}]} {$dy <= $bump_size / 2} {set dy [expr {$dy + 2.5}]} {
-                    set px [expr {$x + $dx}]
-                    set py [expr {$y + $dy}]
-                    if {$px < 0 || $px > $die_width || $py < 0 || $py > $die_height} continue
-                    lappend points [format {["M9", %.3f, %.3f]} $px $py]
-                }
-            }
-        }
-    }
-    puts $sources "sources.$net = \[[join $points {, }]\]"
-    puts "pdn: [llength $points] feed points for $net"
-}
-close $sources

@@ -7,6 +7,8 @@ TOP := $(BUILD)/fisher_dir
 BANK_VIEWS ?= $(BUILD)/dir_bank/views
 export BANK_VIEWS
 BANK_VIEW_FILES = $(BANK_VIEWS)/dir_bank.lef $(BANK_VIEWS)/dir_bank_ss.lib
+BANK_CORNER_FILES = $(BANK_VIEWS)/dir_bank_ff.lib $(BANK_VIEWS)/dir_bank_ss.spef $(BANK_VIEWS)/dir_bank_ff.spef \
+    $(dir $(BANK_VIEWS))final.odb
 
 SENSOR_VIEWS := views/thermal_droop_sensor.lef views/thermal_droop_sensor_ss.lib \
     views/thermal_droop_sensor_tt.lib views/thermal_droop_sensor_ff.lib
@@ -19,7 +21,8 @@ BLOCK_LIBS_fisher_dir := views/thermal_droop_sensor_ss.lib $(BANK_VIEWS)/dir_ban
 TOP_FLOW := flow/fisher_dir/settings.tcl $(FLOW_COMMON) tools/tools.mk $(SDC_fisher_dir) $(SENSOR_VIEWS)
 
 .PHONY: floorplan-fisher_dir place-fisher_dir check-floorplan-fisher_dir test-check-floorplan-fisher_dir \
-        early-fisher_dir bank-outline-views sensor-views
+        early-fisher_dir bank-outline-views sensor-views clock-fisher_dir route-fisher_dir final-fisher_dir \
+        handoff-fisher_dir image-fisher_dir power-sources-fisher_dir
 
 # Views of the planned bank outline, for runs before the bank is placed
 bank-outline-views:
@@ -48,6 +51,84 @@ $(TOP)/place.inputs: $(TOP)/floorplan.def FORCE
 
 $(TOP)/place.def: $(TOP)/place.inputs
 	$(call run_pnr,fisher_dir,place)
+
+# Clock arrival at the bank's port registers, one session a corner
+$(TOP)/bank_latency.inputs: FORCE
+	$(call update_stamp,$@,$(BANK_VIEW_FILES) $(BANK_CORNER_FILES) flow/fisher_dir/bank_latency.tcl \
+	    $(TOP_FLOW),$(VTS) $(THREADS) $(BANK_VIEWS))
+
+$(TOP)/bank_latency_ss.tcl: $(TOP)/bank_latency.inputs
+	$(call run_pnr,fisher_dir,bank_latency,FF)
+	$(call run_pnr,fisher_dir,bank_latency,SS)
+
+clock-fisher_dir: $(TOP)/clock.def
+
+$(TOP)/clock.inputs: $(TOP)/place.def $(TOP)/bank_latency_ss.tcl FORCE
+	$(call update_stamp,$@,$(TOP)/place.def $(TOP)/bank_latency_ss.tcl $(TOP)/bank_latency_ff.tcl \
+	    $(BANK_VIEW_FILES) $(BANK_VIEWS)/dir_bank_ff.lib flow/fisher_dir/clock.tcl flow/fisher_dir/checks.tcl \
+	    $(TOP_FLOW),$(VTS) $(MACROS_fisher_dir) $(THREADS) $(BANK_VIEWS))
+
+$(TOP)/clock.def: $(TOP)/clock.inputs
+	$(call run_pnr,fisher_dir,clock)
+
+route-fisher_dir: $(TOP)/route.def
+
+$(TOP)/route.inputs: $(TOP)/clock.def FORCE
+	$(call update_stamp,$@,$(TOP)/clock.def $(BANK_VIEW_FILES) $(BANK_VIEWS)/dir_bank_ff.lib \
+	    flow/fisher_dir/route.tcl flow/fisher_dir/checks.tcl $(TOP_FLOW),$(VTS) $(MACROS_fisher_dir) $(THREADS) \
+	    $(BANK_VIEWS))
+
+$(TOP)/route.def: $(TOP)/route.inputs
+	$(call run_pnr,fisher_dir,route)
+
+# Final database, netlist and parasitics, then the GDS with the cells' and
+# the bank's layouts
+# The queue SRAMs have no layout in the kit and the sensor is a black box,
+# so both stay empty cells.
+BANK_GDS ?= $(dir $(BANK_VIEWS))final.gds
+final-fisher_dir: $(TOP)/final.gds
+
+$(TOP)/final.inputs: $(TOP)/route.def FORCE
+	$(call update_stamp,$@,$(TOP)/route.def $(BANK_VIEW_FILES) $(BANK_VIEWS)/dir_bank_ff.lib \
+	    flow/fisher_dir/final.tcl flow/fisher_dir/checks.tcl $(TOP_FLOW),$(VTS) $(MACROS_fisher_dir) $(THREADS) \
+	    $(BANK_VIEWS))
+
+$(TOP)/final.def: $(TOP)/final.inputs
+	$(call run_pnr,fisher_dir,final)
+
+# The bank's GDS is read as it stands and never rebuilt from here, since its
+# own flow and sign-off own it. The LEF paths are absolute, because the DEF
+# reader looks for relative ones beside the DEF.
+$(TOP)/final.gds: $(TOP)/final.def scripts/merge_top_gds.py
+	@test -f $(BANK_GDS) || { echo "final-fisher_dir: $(BANK_GDS) is missing"; exit 1; }
+	python3 scripts/merge_top_gds.py --def $< --top fisher_dir --tech $(call kit_value,klayout_tech) \
+	    $(addprefix --lef ,$(call kit_lefs,fisher_dir) $(abspath $(BANK_VIEWS)/dir_bank.lef views/thermal_droop_sensor.lef)) \
+	    $(addprefix --gds ,$(call kit_cell_gds)) --block dir_bank=$(BANK_GDS) \
+	    --allow-empty 'fakeram.*|fakeregfile.*|thermal_droop_sensor' --out $@ > $(TOP)/final_gds.log \
+	    || { cat $(TOP)/final_gds.log; exit 1; }
+	@tail -3 $(TOP)/final_gds.log
+
+# Picture of the top for the documents
+image-fisher_dir: $(TOP)/final.gds
+	python3 scripts/layout_image.py --gds $< --top fisher_dir --out doc/images/fisher_dir.png
+
+# Bump feed points for the IR analysis, from the routed grid
+power-sources-fisher_dir: $(TOP)/final.def
+	python3 scripts/power_sources.py --def $< --out signoff/fisher_dir_power.toml
+
+# Views and files for the next level, one session a corner
+HANDOFF := $(BUILD)/handoff/fisher_dir
+handoff-fisher_dir: $(TOP)/final.gds
+	@mkdir -p $(HANDOFF)
+	$(call run_pnr,fisher_dir,handoff,FF)
+	$(call run_pnr,fisher_dir,handoff,TT)
+	$(call run_pnr,fisher_dir,handoff,SS)
+	cp $(TOP)/final.gds $(HANDOFF)/fisher_dir.gds
+	cp $(TOP)/final.v $(HANDOFF)/fisher_dir.v
+	cp constraints/fisher_dir_func.sdc constraints/fisher_dir_shift.sdc $(HANDOFF)/
+	@ls $(HANDOFF)
+	@missing=0; for corner in ff tt ss; do test -f $(HANDOFF)/fisher_dir_$$corner.spef \
+	    || { echo "handoff-fisher_dir: no SPEF for $$corner"; missing=1; }; done; test $$missing -eq 0
 
 # Floorplan targets of the placed top
 check-floorplan-fisher_dir: $(TOP)/place.def
