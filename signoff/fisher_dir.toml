@@ -18,6 +18,7 @@ sdc = ["constraints/fisher_dir_shift.sdc"]
 
 [[macro]]
 name = "dir_bank"
+report = "build/flow/signoff-bank/report.json"
 lef = "build/dir_bank/views/dir_bank.lef"
 gds = "build/dir_bank/final.gds"
 lib = { slow = "build/dir_bank/views/dir_bank_ss.lib", typical = "build/dir_bank/views/dir_bank_tt.lib", fast = "build/dir_bank/views/dir_bank_ff.lib" }
