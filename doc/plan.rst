@@ -233,17 +233,27 @@ mirrored so that each bank's pin edge faces a central horizontal band and its
 logic corner faces the slice's centre: south-west R0, south-east MY, north-west
 MX, north-east R180. A plain channel of 10 um separates west and east banks.
 
-The band holds every top cell and macro. Its height comes from horizontal
-track demand. The 576-bit bus runs along it on M2, M4 and M6 (M7 is vertical,
-and the banks block M1 to M6), beside the wires from about 760 bank pins. A
-58 um band gives about 1,600 M2, 1,200 M4 and 900 M6 tracks, so the bus takes
-about a fifth of them where it passes the sensor and the queue SRAMs. The
-first pass-through stage stands at the entry edge and the second at the exit
-edge, and the west and east pins use M4 and M6 within the band.
+The band holds every top cell and macro. Two banks and the channel span the
+slice, so the bank width and the 52% counted flat fix the band together. With
+the placed areas (7,158 um2 per bank and 4,809 um2 of top) the slice is
+277.992 x 231.660 um, each bank 133.944 x 91.8 um, and the band 48.1 um
+high. The plan's first estimate was 58 um. Global routes of the same netlist
+at 57.5 um (140 um banks) and at 48.1 um overflowed on 6 and 1 edges, so the
+narrower band was taken (run top-floorplan-1). Detailed routing then showed
+the cost: the router cannot reach the queue SRAMs' pins in the 48.1 um band
+without landing on their supply rails (run top-route-1), so a wider band,
+with banks of about 140 um at a lower own utilization, is the next step.
 
-The sensor and its 4 um halo stand within 30 um of the centre, offset from
-where the bank ports converge, with the sensor's pins facing north to the
-flops that serve them. The queue SRAMs stand upright away from the centre,
+The 576-bit bus runs along the band on M2, M4 and M6 (M7 is vertical, and the
+banks block M1 to M6), beside the wires from about 760 bank pins. A 48 um
+band gives about 1,330 M2, 1,000 M4 and 750 M6 tracks, so the bus takes
+about a quarter of them. The first pass-through stage stands at the entry
+edge and the second at the exit edge, and the west and east pins use M4 and
+M6 within the band.
+
+The sensor and its 4 um halo stand at the centre of the band, over the
+channel between the banks, with the sensor's pins facing north to the flops
+that serve them. The queue SRAMs stand upright 112 um out from the centre,
 with ingress and egress between them and the south pins. The APB block is on
 the band's north side. South and north pins are on M7 near the centre and
 reach the band over the banks on M7.
