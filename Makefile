@@ -26,7 +26,7 @@ SDC_fisher_dir ?= constraints/fisher_dir_func.sdc
 
 # Checks that make test runs, in order
 TEST_TARGETS := check-floorplan-cases test-check-floorplan-fisher_dir xcheck xcheck-cases scan-check-cases \
-    check-targets-cases place-dir_bank eqcheck-dir_bank check-floorplan-dir_bank early-dir_bank
+    check-targets-cases place-dir_bank eqcheck-dir_bank check-floorplan-dir_bank early-dir_bank early-synth-fisher_dir
 
 include tools/tools.mk
 -include flow/fisher_dir/top.mk
@@ -287,3 +287,15 @@ signoff:
 
 # Hand-off views of both levels
 handoff: handoff-dir_bank handoff-fisher_dir
+
+# Constraints of the top on its synthesized netlist, for CI
+# CI places no bank, so synthesis and the early run take the bank's outline
+# views, whose one budget view stands for every corner.
+.PHONY: early-synth-fisher_dir
+OUTLINE := $(BUILD)/ci/outline
+early-synth-fisher_dir:
+	@mkdir -p $(OUTLINE)
+	tclsh scripts/bank_outline_views.tcl $(OUTLINE)/bank_outline
+	$(MAKE) --no-print-directory BUILD=$(OUTLINE) BANK_VIEWS=$(OUTLINE)/bank_outline synth-fisher_dir
+	signoff run signoff/fisher_dir.toml --early $(OUTLINE)/fisher_dir/synth.v -D bank_views=$(OUTLINE)/bank_outline \
+	    -D bank_typical=ss -D bank_fast=ss --out $(OUTLINE)/signoff-early

@@ -3,6 +3,13 @@ include = ["signoff/fisher_dir.limits.toml", "signoff/fisher_dir_power.toml"]
 design = "design.json"
 patience = 3
 
+# Bank views: the routed bank's by default. CI's early run, which places no
+# bank, gives its outline views (one budget view for every corner) by -D.
+[vars]
+bank_views = "build/dir_bank/views"
+bank_typical = "tt"
+bank_fast = "ff"
+
 [files]
 synth = "build/fisher_dir/synth.v"
 def = "build/fisher_dir/final.def"
@@ -19,9 +26,9 @@ sdc = ["constraints/fisher_dir_shift.sdc"]
 [[macro]]
 name = "dir_bank"
 report = "build/flow/signoff-bank/report.json"
-lef = "build/dir_bank/views/dir_bank.lef"
+lef = "$bank_views/dir_bank.lef"
 gds = "build/dir_bank/final.gds"
-lib = { slow = "build/dir_bank/views/dir_bank_ss.lib", typical = "build/dir_bank/views/dir_bank_tt.lib", fast = "build/dir_bank/views/dir_bank_ff.lib" }
+lib = { slow = "$bank_views/dir_bank_ss.lib", typical = "$bank_views/dir_bank_$bank_typical.lib", fast = "$bank_views/dir_bank_$bank_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
