@@ -372,6 +372,13 @@ def check_pass_through(report, path):
 
 # Layout views
 
+def expand_vars(text, variables):
+    """Replace $name by the configuration's [vars] entries, longest names first."""
+    for name in sorted(variables, key=len, reverse=True):
+        text = text.replace("$" + name, str(variables[name]))
+    return text
+
+
 def read_lef_macros(path):
     """Size and pin rectangles (layer, box) of each macro of a LEF, power pins included."""
     macros = {}
@@ -607,7 +614,9 @@ class Layout:
     def __init__(self, def_path, config_path):
         self.def_path = def_path
         config = tomllib.loads(Path(config_path).read_text())
-        self.macro_lefs = {entry["name"]: ROOT / entry["lef"] for entry in config.get("macro", []) if "lef" in entry}
+        variables = config.get("vars", {})
+        self.macro_lefs = {entry["name"]: ROOT / expand_vars(entry["lef"], variables)
+                           for entry in config.get("macro", []) if "lef" in entry}
         if SENSOR_MASTER not in self.macro_lefs:
             raise ValueError(f"no LEF for {SENSOR_MASTER} in {config_path}")
         self.sensor_view = read_lef_macros(self.macro_lefs[SENSOR_MASTER])[SENSOR_MASTER]
