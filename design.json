@@ -79,6 +79,7 @@
       "+test=reset_apb",
       "+test=recall",
       "+test=backpressure",
+      "+test=fill",
       "+test=errors",
       "+test=protocol",
       "+test=random +seed=1",

@@ -135,6 +135,7 @@ module fisher_dir_tb;
   longint requests_sent = 0;
   bit first_req_credit = 1'b0;
   longint first_req_credit_edge = -1;
+  longint last_req_credit_edge = -1;
   longint accepted_total = 0;
   int expected_drop_request = 0;
 
@@ -498,6 +499,7 @@ module fisher_dir_tb;
         end
         req_credits++;
         req_credits_returned++;
+        last_req_credit_edge = now - 1;
         if (req_credits_returned - requests_sent > 128) begin
           model.fail($sformatf("slice returned %0d request credits for %0d requests: more than 128 outstanding",
                                req_credits_returned, requests_sent));
@@ -758,6 +760,188 @@ module fisher_dir_tb;
       model.fail($sformatf("register %03h reads %08h, expected %08h (mask %08h)", address, value, expected, mask));
     end
   endtask
+
+  // APB transfer sequences
+
+  // A transfer with idle 0 follows the previous one with apb_psel held high, so its setup phase
+  // starts in the cycle after the previous access phase ends.
+  // This master drives 2 ns after the pclk edge, inside the 4 ns input budget. Signals that the
+  // master task above drives on the edge reach the slave's flops at that same edge in Verilator.
+  typedef struct {
+    bit write;
+    bit [11:0] address;
+    bit [31:0] wdata;
+    int idle;
+    bit [31:0] expected;
+    bit [31:0] mask;
+    bit expect_error;
+  } apb_transfer_t;
+
+  real apb_drive_ns = 2.0;
+  int apb_transfers_run = 0;
+  int apb_back_to_back = 0;
+  int apb_read_after_write = 0;
+  int apb_wait_min = 1 << 30;
+  int apb_wait_max = 0;
+
+  function automatic string transfer_text(apb_transfer_t t);
+    return $sformatf("%s %03h%s (idle %0d)", t.write ? "write" : "read", t.address,
+                     t.write ? $sformatf(" = %08h", t.wdata) : "", t.idle);
+  endfunction
+
+  task automatic apb_run(apb_transfer_t transfers [$], string where, output int most_waits);
+    int waits;
+    bit [31:0] rdata;
+    bit slverr;
+    bit [11:0] previous_address;
+    bit previous_write;
+    most_waits = 0;
+    @(posedge pclk);
+    foreach (transfers[k]) begin
+      apb_transfer_t t = transfers[k];
+
+      // Idle with psel low and random address, data and direction
+      if (k > 0 && t.idle > 0) begin
+        repeat (t.idle) begin
+          #(apb_drive_ns);
+          apb_psel = 1'b0;
+          apb_penable = 1'b0;
+          apb_pwrite = 1'($urandom);
+          apb_paddr = 12'($urandom);
+          apb_pwdata = $urandom;
+          @(posedge pclk);
+        end
+      end else if (k > 0) begin
+        apb_back_to_back++;
+        if (t.address[11:2] == previous_address[11:2] && previous_write && !t.write) apb_read_after_write++;
+      end
+
+      // Setup phase
+      #(apb_drive_ns);
+      apb_psel = 1'b1;
+      apb_penable = 1'b0;
+      apb_pwrite = t.write;
+      apb_paddr = t.address;
+      apb_pwdata = t.write ? t.wdata : $urandom;
+      @(posedge pclk);
+
+      // Access phase, with pready sampled at each edge
+      #(apb_drive_ns);
+      apb_penable = 1'b1;
+      waits = 0;
+      forever begin
+        @(posedge pclk);
+        if (apb_pready === 1'b1) break;
+        waits++;
+        if (waits > 4000) break;
+      end
+      if (waits > 4000) begin
+        model.fail($sformatf("%s: transfer %0d %s: no pready after %0d pclk cycles", where, k, transfer_text(t),
+                             waits));
+        break;
+      end
+      rdata = apb_prdata;
+      slverr = apb_pslverr;
+      apb_transfers_run++;
+      if (waits < apb_wait_min) apb_wait_min = waits;
+      if (waits > apb_wait_max) apb_wait_max = waits;
+      if (waits > most_waits) most_waits = waits;
+
+      // Check the response against the specification
+      if ($isunknown(apb_pslverr) || (!t.write && $isunknown(apb_prdata))) begin
+        model.fail($sformatf("%s: transfer %0d %s: unknown response", where, k, transfer_text(t)));
+      end else if (slverr != t.expect_error) begin
+        model.fail($sformatf("%s: transfer %0d %s, completed at clk cycle %0d: pslverr %b, expected %b", where, k,
+                             transfer_text(t), now, slverr, t.expect_error));
+      end else if (!t.write && (rdata & t.mask) !== (t.expected & t.mask)) begin
+        model.fail($sformatf("%s: transfer %0d %s, completed at clk cycle %0d: read %08h, expected %08h (mask %08h)",
+                             where, k, transfer_text(t), now, rdata, t.expected, t.mask));
+      end
+      if (model.verbose) begin
+        $display("[%0d] %s: %s, %0d wait states, pslverr %b, rdata %08h", now, where, transfer_text(t), waits,
+                 slverr, rdata);
+      end
+      previous_address = t.address;
+      previous_write = t.write;
+    end
+    #(apb_drive_ns);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+  endtask
+
+  // Register contents that a random sequence may write and read back
+  bit [31:0] apb_shadow [bit [11:0]];
+
+  function automatic bit [31:0] rw_mask(bit [11:0] address);
+    case (address)
+      REG_IRQ_ENABLE: return 32'h1;
+      REG_INJ_MASK_LO, REG_INJ_MASK_HI: return 32'hFFFF_FFFF;
+      REG_INJ_CTRL: return 32'h103;
+      REG_SENSOR_INTERVAL: return 32'hFFFF;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  function automatic apb_transfer_t make_transfer(bit write, bit [11:0] address, bit [31:0] wdata, int idle,
+                                                  bit [31:0] expected = '0, bit [31:0] mask = '1,
+                                                  bit expect_error = 1'b0);
+    apb_transfer_t t;
+    t.write = write;
+    t.address = address;
+    t.wdata = wdata;
+    t.idle = idle;
+    t.expected = expected;
+    t.mask = mask;
+    t.expect_error = expect_error;
+    return t;
+  endfunction
+
+  // Write a read-write register and keep its shadow, with the arm bit of INJ_CTRL clear
+  function automatic apb_transfer_t shadow_write(bit [11:0] address, bit [31:0] value, int idle);
+    if (address == REG_INJ_CTRL) value[8] = 1'b0;
+    apb_shadow[address] = value & rw_mask(address);
+    return make_transfer(1'b1, address | 12'($urandom_range(3)), value, idle);
+  endfunction
+
+  function automatic apb_transfer_t shadow_read(bit [11:0] address, int idle);
+    return make_transfer(1'b0, address | 12'($urandom_range(3)), '0, idle, apb_shadow[address], rw_mask(address));
+  endfunction
+
+  // Random transfers over the read-write, read-only and unmapped addresses
+  function automatic void random_transfers(ref apb_transfer_t transfers [$], input int count, input int max_idle);
+    bit [11:0] rw_registers [5] = '{REG_IRQ_ENABLE, REG_INJ_MASK_LO, REG_INJ_MASK_HI, REG_INJ_CTRL,
+                                    REG_SENSOR_INTERVAL};
+    bit [11:0] read_only [4] = '{REG_ID, REG_ERR_LAST, REG_SENSOR_LAST, REG_STATUS};
+    bit [11:0] unmapped [6] = '{12'h02C, 12'h03C, 12'h044, 12'h05C, 12'h064, 12'hFFC};
+    for (int i = 0; i < count; i++) begin
+      int roll = pick(1, 100);
+      int idle = (pick(1, 100) <= 40) ? 0 : pick(1, max_idle);
+      bit [11:0] address = rw_registers[$urandom_range(4)];
+      if (roll <= 30) begin
+        transfers.push_back(shadow_write(address, $urandom, idle));
+
+        // Read the same register in the next setup phase
+        if (pick(1, 2) == 1) transfers.push_back(shadow_read(address, 0));
+      end else if (roll <= 65) begin
+        transfers.push_back(shadow_read(address, idle));
+      end else if (roll <= 75) begin
+        address = read_only[$urandom_range(3)];
+        if (address == REG_ID) transfers.push_back(make_transfer(1'b0, address, '0, idle, ID_VALUE));
+        else if (address == REG_STATUS) transfers.push_back(make_transfer(1'b0, address, '0, idle, 32'hF1, 32'hF1));
+        else if (address == REG_ERR_LAST) transfers.push_back(make_transfer(1'b0, address, '0, idle, '0));
+        else transfers.push_back(make_transfer(1'b0, address, '0, idle, '0, '0));
+      end else if (roll <= 82) begin
+        address = read_only[$urandom_range(3)];
+        transfers.push_back(make_transfer(1'b1, address, $urandom, idle));
+      end else if (roll <= 94) begin
+        address = unmapped[$urandom_range(5)] | 12'($urandom_range(3));
+        transfers.push_back(make_transfer(pick(0, 1) == 1, address, $urandom, idle, '0, '1, 1'b1));
+      end else begin
+        transfers.push_back(make_transfer(1'b0, REG_MAINT, '0, idle, '0));
+      end
+    end
+  endfunction
 
   // Sequencing helpers
 
@@ -1364,11 +1548,149 @@ module fisher_dir_tb;
     apb_write(REG_OCCUPANCY, 32'hFFFF_FFFF, 1'b0);
     apb_expect(REG_MAINT, 0);
 
+    apb_sequences();
+
     traffic_on = 1'b1;
     random_traffic(400, 2);
     traffic_on = 1'b0;
     wait_idle();
     check_counters("reset_apb");
+  endtask
+
+  // Back-to-back transfers with psel held high, reads after writes, idle gaps and wait states
+  task automatic apb_sequences();
+    apb_transfer_t transfers [$];
+    bit [41:0] lines [$];
+    bit [5:0] holders [$];
+    bit [31:0] value;
+    int most_waits;
+    real slow_periods [3] = '{4.9, 10.3, 27.7};
+
+    // Read the registers that the sequences start from
+    apb_shadow.delete();
+    apb_write(REG_SENSOR_INTERVAL, 0);
+    apb_read(REG_IRQ_ENABLE, value);
+    apb_shadow[REG_IRQ_ENABLE] = value & rw_mask(REG_IRQ_ENABLE);
+    apb_read(REG_INJ_MASK_LO, value);
+    apb_shadow[REG_INJ_MASK_LO] = value;
+    apb_read(REG_INJ_MASK_HI, value);
+    apb_shadow[REG_INJ_MASK_HI] = value;
+    apb_read(REG_INJ_CTRL, value);
+    apb_shadow[REG_INJ_CTRL] = value & rw_mask(REG_INJ_CTRL);
+    apb_shadow[REG_SENSOR_INTERVAL] = 0;
+
+    // Make the drop counters count
+    extra_pulses = 3;
+    send(REQ_RESERVED, 6'd9, line_at(1, 240, 5));
+    send(REQ_RESERVED, 6'd9, line_at(2, 240, 5));
+    cycles(60);
+    wait_idle();
+    if (expected_drop_credit != 3 || expected_drop_request != 2) begin
+      model.fail($sformatf("apb: bench caused %0d credit and %0d request drops, expected 3 and 2",
+                           expected_drop_credit, expected_drop_request));
+    end
+
+    // Run one train with psel held high from the first setup phase to the last access phase
+    $display("[%0d] apb: back-to-back transfers with psel held high", now);
+    transfers.push_back(shadow_write(REG_INJ_MASK_LO, 32'h1111_2222, 1));
+    transfers.push_back(shadow_read(REG_INJ_MASK_LO, 0));
+    transfers.push_back(shadow_write(REG_INJ_MASK_HI, 32'h3333_4444, 0));
+    transfers.push_back(shadow_write(REG_INJ_MASK_LO, 32'h5555_6666, 0));
+    transfers.push_back(shadow_read(REG_INJ_MASK_HI, 0));
+    transfers.push_back(shadow_read(REG_INJ_MASK_LO, 0));
+    transfers.push_back(make_transfer(1'b0, 12'h02C, '0, 0, '0, '1, 1'b1));
+    transfers.push_back(make_transfer(1'b0, REG_ID, '0, 0, ID_VALUE));
+    transfers.push_back(make_transfer(1'b1, 12'h044, 32'hFFFF_FFFF, 0, '0, '1, 1'b1));
+    transfers.push_back(shadow_read(REG_INJ_MASK_LO, 0));
+    transfers.push_back(make_transfer(1'b1, REG_ID, 32'h0, 0));
+    transfers.push_back(make_transfer(1'b0, REG_ID, '0, 0, ID_VALUE));
+    transfers.push_back(make_transfer(1'b0, REG_DROP_CREDIT, '0, 0, 32'd3, 32'hFFFF));
+    transfers.push_back(make_transfer(1'b1, REG_DROP_CREDIT, 32'd0, 0));
+    transfers.push_back(make_transfer(1'b0, REG_DROP_CREDIT, '0, 0, 32'd0, 32'hFFFF));
+    transfers.push_back(make_transfer(1'b0, REG_DROP_REQUEST, '0, 0, 32'd2, 32'hFFFF));
+    transfers.push_back(make_transfer(1'b1, REG_DROP_REQUEST, 32'hFFFF_FFFF, 0));
+    transfers.push_back(make_transfer(1'b0, REG_DROP_REQUEST, '0, 0, 32'd0, 32'hFFFF));
+    transfers.push_back(shadow_write(REG_IRQ_ENABLE, 32'h0, 0));
+    transfers.push_back(shadow_read(REG_IRQ_ENABLE, 0));
+    transfers.push_back(shadow_write(REG_IRQ_ENABLE, 32'h1, 0));
+    transfers.push_back(shadow_read(REG_IRQ_ENABLE, 0));
+    transfers.push_back(make_transfer(1'b1, REG_STATUS, 32'h0, 0));
+    transfers.push_back(make_transfer(1'b0, REG_STATUS, '0, 0, 32'hF1, 32'hF1));
+    transfers.push_back(make_transfer(1'b1, REG_MAINT, (3 << 11) | (250 << 3) | 5, 0));
+    transfers.push_back(make_transfer(1'b0, REG_MAINT, '0, 0, '0));
+    transfers.push_back(shadow_write(REG_INJ_CTRL, 32'h2, 0));
+    transfers.push_back(shadow_write(REG_INJ_MASK_HI, 32'h0, 0));
+    transfers.push_back(shadow_read(REG_INJ_CTRL, 0));
+    transfers.push_back(shadow_read(REG_INJ_MASK_HI, 0));
+    model.maintain(3, 250, 5);
+    apb_run(transfers, "apb back-to-back", most_waits);
+    expected_drop_credit = 0;
+    expected_drop_request = 0;
+    $display("[%0d] apb: %0d back-to-back transfers done, at most %0d wait states", now, transfers.size() - 1,
+             most_waits);
+
+    // Run random trains with idle gaps of 0 to 7 pclk cycles alongside traffic
+    $display("[%0d] apb: random transfers with idle gaps, traffic running", now);
+    traffic_on = 1'b1;
+    fork
+      random_traffic(100000, 2);
+      begin
+        for (int round = 0; round < 3; round++) begin
+          transfers.delete();
+          random_transfers(transfers, 40, 7);
+          apb_run(transfers, $sformatf("apb random %0d", round), most_waits);
+        end
+        traffic_on = 1'b0;
+      end
+    join
+    wait_idle();
+
+    // Free a full set with MAINT writes, with bank 2 idle and then taking a request every second cycle
+    // Each freed line must miss again, so a write that took no effect shows as a forward.
+    lines.delete();
+    for (int k = 0; k < 4; k++) lines.push_back(line_at(2, 230 + k, 40 + k));
+    holders = {6'd1, 6'd2};
+    make_shared(lines, holders);
+    for (int round = 0; round < 2; round++) begin
+      for (int w = 0; w < 8; w++) send(REQ_GETS, 6'(4 + round), line_at(2, 251, 60 + w));
+      wait_idle();
+      transfers.delete();
+      for (int w = 0; w < 8; w++) begin
+        transfers.push_back(make_transfer(1'b1, REG_MAINT, (2 << 11) | (251 << 3) | w, (w % 2) ? 0 : 2));
+        transfers.push_back(make_transfer(1'b0, REG_MAINT, '0, 0, '0));
+        model.maintain(2, 251, w);
+      end
+      if (round == 1) begin
+        for (int i = 0; i < 400; i++) send(REQ_GETS, 6'(8 + i % 8), lines[i % 4]);
+        cycles(20);
+      end
+      apb_run(transfers, round ? "apb MAINT busy bank" : "apb MAINT idle", most_waits);
+      wait_idle();
+      for (int w = 0; w < 8; w++) send(REQ_GETS, 6'(6 + round), line_at(2, 251, 60 + w));
+      wait_idle();
+      $display("[%0d] apb: MAINT freed 8 ways with bank 2 %s, at most %0d wait states", now, round ? "busy" : "idle",
+               most_waits);
+    end
+
+    // Slow the core clock so that every transfer waits longer for the core side
+    foreach (slow_periods[i]) begin
+      period_ns = slow_periods[i];
+      cycles(4);
+      transfers.delete();
+      random_transfers(transfers, 30, 4);
+      apb_run(transfers, $sformatf("apb clk %0.1f ns", slow_periods[i]), most_waits);
+      $display("[%0d] apb: clk at %0.1f ns, at most %0d wait states", now, slow_periods[i], most_waits);
+    end
+    period_ns = 1.25;
+    cycles(4);
+
+    // Leave the registers as the rest of the run expects them
+    apb_write(REG_SENSOR_INTERVAL, 0);
+    apb_write(REG_INJ_CTRL, 0);
+    $display("[%0d] apb: %0d transfers checked, %0d back-to-back, %0d reads right after a write, %0d to %0d wait states",
+             now, apb_transfers_run, apb_back_to_back, apb_read_after_write, apb_wait_min, apb_wait_max);
+    $display("FIGURE apb_back_to_back_transfers %0d", apb_back_to_back);
+    $display("FIGURE apb_max_wait_states %0d", apb_wait_max);
   endtask
 
   // Full-set recalls at full rate over four banks
@@ -1700,6 +2022,229 @@ module fisher_dir_tb;
                                                      completion_wait));
     wait_idle(60, 100000);
     check_counters("backpressure");
+  endtask
+
+  // Transaction table, request queue and egress queue filled together over four banks
+  bit fill_watch = 1'b0;
+  int fill_peak_transactions = 0;
+  int fill_peak_request_queue = 0;
+  longint fill_stall_cycles = 0;
+
+  // Follow the table's use, the request queue and egress stalls from the ports, once a cycle
+  task automatic fill_monitor();
+    while (fill_watch) begin
+      int open = model.open_transactions();
+      @(posedge clk);
+      if (open > fill_peak_transactions) fill_peak_transactions = open;
+      if (open > 32) model.fail($sformatf("fill: %0d transactions open, more than the table's 32", open));
+      if (128 - req_credits > fill_peak_request_queue) fill_peak_request_queue = 128 - req_credits;
+      if (pulses_mature == messages_received && model.outstanding() > 0) fill_stall_cycles++;
+    end
+  endtask
+
+  // Wait until no request credit has come back for the given number of cycles
+  task automatic wait_request_stall(int quiet, int limit, string where);
+    longint start = now;
+    while (now - last_req_credit_edge <= quiet && now - start < limit) cycles(1);
+    if (now - last_req_credit_edge <= quiet) begin
+      model.fail($sformatf("%s: request credits still returning after %0d cycles", where, limit));
+    end
+  endtask
+
+  // Unanswered requests of one bank that have left the request queue, which holds the newest ones sent
+  function automatic int held_past_queue(int bank);
+    int total = 0;
+    longint newest = accepted_total - (128 - req_credits);
+    foreach (model.pending[bank][i]) begin
+      if (model.pending[bank][i].id <= newest) total++;
+    end
+    return total;
+  endfunction
+
+  // Return egress credits one at a time, each releasing exactly one message
+  task automatic trickle_credits(int count, string where);
+    longint received_before = messages_received;
+    for (int k = 1; k <= count; k++) begin
+      held_entries--;
+      free_edges.push_back(now);
+      cycles(16);
+      if (messages_received - received_before != k) begin
+        model.fail($sformatf("%s: %0d messages on %0d returned egress credits", where,
+                             messages_received - received_before, k));
+      end
+    end
+  endtask
+
+  task automatic test_fill();
+    bit [41:0] shared [4][$];
+    bit [41:0] owned [4][$];
+    bit [41:0] filler [4][$];
+    bit [41:0] lines [$];
+    bit [5:0] holders [$];
+    bit [31:0] value;
+    longint received_before;
+    longint acks_before;
+    longint credits_before;
+    int bank_held [4];
+    int request_held;
+    int held_low;
+    int held_high;
+    int egress_held;
+    int egress_peak = 0;
+
+    start_up();
+    ack_delay_min = 1;
+    ack_delay_max = 12;
+
+    // Set up lines in every bank: shared pairs to invalidate, owned lines to forward, shared lines to grant
+    $display("[%0d] fill: setting up lines in four banks", now);
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 0; k < 5; k++) shared[b].push_back(line_at(b, 10 + 7 * k + b, 2000 + k));
+      for (int k = 0; k < 4; k++) owned[b].push_back(line_at(b, 60 + 7 * k + b, 2100 + k));
+      for (int k = 0; k < 4; k++) filler[b].push_back(line_at(b, 110 + 7 * k + b, 2200 + k));
+    end
+    for (int b = 0; b < 4; b++) lines = {lines, shared[b], filler[b]};
+    holders = {6'd1, 6'd2, 6'd3};
+    make_shared(lines, holders);
+    for (int b = 0; b < 4; b++) begin
+      foreach (owned[b][k]) send(REQ_GETS, 6'd5, owned[b][k]);
+    end
+    wait_idle();
+
+    fill_peak_transactions = 0;
+    fill_peak_request_queue = 0;
+    fill_stall_cycles = 0;
+    fill_watch = 1'b1;
+    fork
+      fill_monitor();
+    join_none
+
+    // Open 32 transactions with acknowledgments held and egress credits withheld
+    // Each request of this run gives exactly one message, so the slice's 64 egress credits cover these.
+    $display("[%0d] fill: opening 32 transactions with acknowledgments held", now);
+    hold_acks = 1'b1;
+    hold_egress = 1'b1;
+    received_before = messages_received;
+    for (int k = 0; k < 4; k++) begin
+      for (int b = 0; b < 4; b++) send(REQ_GETX, 6'd20 + 6'(b), shared[b][k]);
+      for (int b = 0; b < 4; b++) send(k < 2 ? REQ_GETS : REQ_GETX, 6'd24 + 6'(b), owned[b][k]);
+    end
+
+    // Four more transactions and 400 grants must wait for a free entry
+    for (int b = 0; b < 4; b++) send(REQ_GETX, 6'd28 + 6'(b), shared[b][4]);
+    for (int i = 0; i < 400; i++) send(REQ_GETS, 6'(8 + (i / 4) % 8), filler[i % 4][(i / 16) % 4]);
+    wait_for_messages(32, 2000);
+    cycles(600);
+    wait_request_stall(300, 2000, "fill, table full");
+
+    // Check the table full, the request queue full and what waits past it in each bank
+    if (messages_received - received_before != 32) begin
+      model.fail($sformatf("fill: %0d messages with the table full, expected the 32 of its transactions",
+                           messages_received - received_before));
+    end
+    if (model.open_transactions() != 32) begin
+      model.fail($sformatf("fill: %0d transactions open, expected 32", model.open_transactions()));
+    end
+    if (req_credits != 0) model.fail($sformatf("fill: %0d request credits held with the table full", req_credits));
+    request_held = 128 - req_credits;
+    foreach (bank_held[b]) bank_held[b] = held_past_queue(b);
+    $display("[%0d] fill: table full, %0d transactions open, %0d requests in the request queue, %0d %0d %0d %0d past it",
+             now, model.open_transactions(), request_held, bank_held[0], bank_held[1], bank_held[2], bank_held[3]);
+    apb_read(REG_OCCUPANCY, value);
+    $display("[%0d] fill: OCCUPANCY reads table %0d request %0d egress %0d", now, value[7:0], value[15:8],
+             value[23:16]);
+    if (value[7:0] != 32 || value[15:8] != 8'(request_held)) begin
+      model.fail($sformatf("fill: OCCUPANCY table %0d request %0d, expected 32 and %0d", value[7:0], value[15:8],
+                           request_held));
+    end
+
+    // Release the acknowledgments with egress credits still withheld
+    // The table drains through completions, and the lookups that follow fill the egress queue.
+    $display("[%0d] fill: acknowledgments released, egress credits still withheld", now);
+    acks_before = acks_sent;
+    credits_before = ack_credits_returned;
+    hold_acks = 1'b0;
+    cycles(1000);
+    wait_request_stall(300, 3000, "fill, egress queue full");
+    if (ack_credits_returned - credits_before != acks_sent - acks_before || ack_queue.size() > 0) begin
+      model.fail($sformatf("fill: %0d acknowledgments sent, %0d credits returned, %0d waiting with egress stalled",
+                           acks_sent - acks_before, ack_credits_returned - credits_before, ack_queue.size()));
+    end
+    if (pulses_counted != messages_received) begin
+      model.fail($sformatf("fill: slice holds %0d egress credits with lookups stopped",
+                           pulses_counted - messages_received));
+    end
+    if (req_credits != 0) model.fail($sformatf("fill: %0d request credits held with egress full", req_credits));
+
+    // Bound the messages held from the requests past the request queue
+    // A bank queue holds at most what it held with the table full, and at least nothing.
+    request_held = 128 - req_credits;
+    held_low = model.completions_owed();
+    held_high = model.completions_owed();
+    for (int b = 0; b < 4; b++) begin
+      int past = held_past_queue(b);
+      held_low += (past > bank_held[b]) ? past - bank_held[b] : 0;
+      held_high += past;
+    end
+    apb_read(REG_OCCUPANCY, value);
+    $display("[%0d] fill: egress stalled, %0d requests in the request queue, %0d to %0d messages held", now,
+             request_held, held_low, held_high);
+    $display("[%0d] fill: OCCUPANCY reads table %0d request %0d egress %0d", now, value[7:0], value[15:8],
+             value[23:16]);
+    if (held_high < 126) begin
+      model.fail($sformatf("fill: lookups stopped with at most %0d messages held, fewer than 126", held_high));
+    end
+    trickle_credits(8, "fill, four banks");
+
+    // Release every credit and drain
+    $display("[%0d] fill: egress credits released", now);
+    hold_egress = 1'b0;
+    wait_idle(60, 100000);
+
+    // Fill the egress queue from one bank at a time, so the one bank queue past the request queue is full
+    for (int b = 0; b < 4; b++) begin
+      $display("[%0d] fill: egress queue filled from bank %0d with egress credits withheld", now, b);
+      cycles(20);
+      if (pulses_counted - messages_received != 64) begin
+        model.fail($sformatf("fill: slice holds %0d egress credits before the fill, expected 64",
+                             pulses_counted - messages_received));
+      end
+      hold_egress = 1'b1;
+      for (int i = 0; i < 360; i++) send(REQ_GETS, 6'(8 + i % 8), filler[b][i % 4]);
+      wait_for_messages(64, 2000);
+      wait_request_stall(300, 3000, "fill, one bank");
+      if (req_credits != 0) model.fail($sformatf("fill: %0d request credits held with egress full", req_credits));
+      if (pulses_counted != messages_received) model.fail("fill: egress credits left with lookups stopped");
+      egress_held = held_past_queue(b) - bank_held[b] + model.completions_owed();
+      apb_read(REG_OCCUPANCY, value);
+      $display("[%0d] fill: bank %0d, %0d requests in the request queue, %0d past it, %0d messages held", now, b,
+               128 - req_credits, bank_held[b], egress_held);
+      $display("[%0d] fill: OCCUPANCY reads table %0d request %0d egress %0d", now, value[7:0], value[15:8],
+               value[23:16]);
+      if (egress_held < 126) begin
+        model.fail($sformatf("fill: lookups stopped with %0d messages held, fewer than 126", egress_held));
+      end
+      if (egress_held > egress_peak) egress_peak = egress_held;
+      trickle_credits(4, $sformatf("fill, bank %0d", b));
+      hold_egress = 1'b0;
+      wait_idle(60, 100000);
+    end
+    fill_watch = 1'b0;
+    cycles(2);
+
+    $display("FIGURE fill_peak_transactions %0d", fill_peak_transactions);
+    $display("FIGURE fill_peak_request_queue %0d", fill_peak_request_queue);
+    $display("FIGURE fill_peak_egress_messages %0d", egress_peak);
+    $display("FIGURE fill_egress_stall_cycles %0d", fill_stall_cycles);
+    if (fill_peak_transactions != 32) begin
+      model.fail($sformatf("fill: at most %0d transactions open", fill_peak_transactions));
+    end
+    if (fill_peak_request_queue != 128) begin
+      model.fail($sformatf("fill: request queue reached %0d entries", fill_peak_request_queue));
+    end
+    probe_all(6'd58);
+    model.check_consistency();
+    check_counters("fill");
   endtask
 
   task automatic wait_for_messages(int count, int limit);
@@ -2202,6 +2747,7 @@ module fisher_dir_tb;
       "errors": test_errors();
       "protocol": test_protocol();
       "random": test_random();
+      "fill": test_fill();
       default: model.fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle(20);

@@ -1120,6 +1120,24 @@ package ref_model_pkg;
       return -1;
     endfunction
 
+    // Transactions seen whose last acknowledgment the slice has not yet taken, a lower bound of the table's use
+    function int open_transactions();
+      int total = 0;
+      foreach (txns[i]) begin
+        if (!txns[i].unblocked && txns[i].taken_edge < 0) total++;
+      end
+      return total;
+    endfunction
+
+    // Transactions whose completion the slice still owes after taking every acknowledgment
+    function int completions_owed();
+      int total = 0;
+      foreach (txns[i]) begin
+        if (txns[i].completion && !txns[i].completion_seen && txns[i].taken_edge >= 0) total++;
+      end
+      return total;
+    endfunction
+
     // A set whose transaction got its last acknowledgment within the window
     function bit recently_acknowledged(bit [41:0] line, longint at_edge, int window);
       foreach (txns[i]) begin
