@@ -74,7 +74,8 @@
       "+test=protocol",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=fill"
     ]
   },
   "spec": "doc/interface.rst",
