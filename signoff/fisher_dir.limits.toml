@@ -89,3 +89,9 @@ max = 15
 figure = "bench_passthrough_cycles"
 min = 2
 max = 2
+
+# Outline at RTL freeze: 52% flat of the placed areas of the four banks and
+# the top (33,443 um2) is 64,313 um2; 0.45% more covers the site and track grid.
+[[goal]]
+figure = "die_area_um2"
+max = 64600
