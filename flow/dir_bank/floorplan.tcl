@@ -29,7 +29,8 @@ foreach inst [$block_db getInsts] {
 }
 set per_row [expr {($way_count + 1) / 2}]
 set pair_width [expr {2 * $way_width + $way_channel}]
-set ways_width [expr {($per_row / 2) * ($pair_width + $way_pair_gap) + ($per_row % 2) * $way_width}]
+set pairs [expr {$per_row / 2}]
+set ways_width [expr {$pairs * $pair_width + ($pairs - 1) * $way_pair_gap + ($per_row % 2) * ($way_width + $way_pair_gap)}]
 set macro_width [expr {$ways_width + $inner_channel + $lru_width + 2 * 0.054}]
 if {$macro_width > $core_width} {
     puts [format "floorplan: the macros set the core width, %.1f um for %.1f um by area" $macro_width $core_width]
@@ -119,7 +120,7 @@ foreach net {VDD VSS} {
     }
 }
 set keep_off [expr {round(2 * $pin_track_pitch * $units)}]
-set track [expr {int(floor(($die_width - $core_margin - $pin_track_offset) / $pin_track_pitch))}]
+set track [expr {int(floor(($die_width - $pin_corner_offset - $pin_track_offset) / $pin_track_pitch))}]
 set pin_tracks {}
 while {[llength $pin_tracks] < [llength $ports] && $track > 0} {
     set x [expr {round(($pin_track_offset + $track * $pin_track_pitch) * $units)}]

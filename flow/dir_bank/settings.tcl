@@ -2,8 +2,9 @@
 
 # Floorplan
 # The core holds two rows of ways and a strip of logic above them. Its
-# width follows from the synthesized area.
-set core_utilization 0.64
+# width follows from the synthesized area, unless the macros need more. At
+# the top's bank width the core is 64.6% full.
+set core_utilization 0.66
 set core_height 89.64
 set core_margin 1.08
 set way_master fakeram_256x64
@@ -15,18 +16,22 @@ set macro_halo 1.08
 set tap_distance 25
 
 # Bank width in the top
-# Two banks and the 10.104 um channel span the slice, whose 1.2:1 outline at
-# 52% counted flat leaves a 48 um band; 0.048 x 2,790 + 0.024 um.
-set top_bank_width 133.944
+# Two banks and the 33.9 um spine between the south banks span the slice.
+# The ways, the pair channel and the LRU SRAM need 119.5 um of core, and a
+# bank over 124.5 um would close the gap between the facing queue SRAMs in
+# the spine below 14 um; 0.048 x 2,542 + 0.024 um.
+set top_bank_width 122.040
 
 # Pins
 # Bank pins stay on M5 tracks in every copy, so the die width is an odd
-# number of half pitches.
+# number of half pitches. They start short of the pin corner, so that in
+# the top they stand clear of the sensor and the spine.
 set pin_layer M5
 set pin_track_pitch 0.048
 set pin_track_offset 0.012
 set pin_length 0.288
 set pin_step_tracks 3
+set pin_corner_offset 14.0
 
 # Routing
 set min_routing_layer M2
