@@ -38,8 +38,11 @@ model = ["tb/models/fakeram_256x64.sv"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
+# The layout reads a copy of the kit's abstract with M4 obstructed up to the
+# pin edge (scripts/macro_abstract.py, make queue-abstract).
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "build/views/fakeregfile_128x64.lef"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
 [[macro]]

@@ -53,7 +53,12 @@ proc corner_libs {corner vts} {
 }
 
 # Find a macro's LEF and its one typical Liberty view
+# A run-time abstract beside the build folders stands in for the kit's.
 proc macro_lef {name} {
+    if {[info exists ::env(BUILD_DIR)]} {
+        set path [file join [file dirname $::env(BUILD_DIR)] views $name.lef]
+        if {[file exists $path]} { return $path }
+    }
     set path [file join $::platform_lef_dir $name.lef]
     if {![file exists $path]} { error "no LEF for macro $name" }
     return $path

@@ -31,9 +31,36 @@ proc instances_of {master} {
     return [lmap name [lsort -dictionary $names] { $::block_db findInst $name }]
 }
 
+# Cut the rows that cross a box, on whole sites
+proc cut_row_span {x_low y_low x_high y_high} {
+    foreach row [$::block_db getRows] {
+        set box [$row getBBox]
+        if {[$box yMax] <= [dbu $y_low] || [$box yMin] >= [dbu $y_high]} continue
+        if {[$box xMax] <= [dbu $x_low] || [$box xMin] >= [dbu $x_high]} continue
+        set site [$row getSite]
+        set step [$site getWidth]
+        set name [$row getName]
+        set orientation [$row getOrient]
+        set left [$box xMin]
+        set right [$box xMax]
+        set y [$box yMin]
+        odb::dbRow_destroy $row
+        set cut_left [expr {int(floor(double([dbu $x_low] - $left) / $step)) * $step + $left}]
+        set cut_right [expr {int(ceil(double([dbu $x_high] - $left) / $step)) * $step + $left}]
+        if {$cut_left > $left} {
+            odb::dbRow_create $::block_db ${name}_a $site $left $y $orientation HORIZONTAL \
+                [expr {($cut_left - $left) / $step}] $step
+        }
+        if {$cut_right < $right} {
+            odb::dbRow_create $::block_db ${name}_b $site $cut_right $y $orientation HORIZONTAL \
+                [expr {($right - $cut_right) / $step}] $step
+        }
+    }
+}
+
 # Size the die from the bank outline
-# Two banks and the channel give the width. The height is the width over
-# the aspect ratio in whole rows, and the band takes what the two bank rows
+# Two banks and the spine give the width. The height is the width over the
+# aspect ratio in whole rows, and the band takes what the two bank rows
 # leave.
 set bank_lef [[ord::get_db] findMaster $bank_master]
 set bank_width [microns [$bank_lef getWidth]]
@@ -44,46 +71,80 @@ foreach lib [[ord::get_db] getLibs] {
 }
 set site_step [$site getWidth]
 
-# Choose the channel nearest its target that keeps the east banks on the M5
-# grid (an odd number of half pitches) and the die on the site grid, in
+# Choose the spine nearest its target that keeps the east banks on the M5
+# grid (an odd number of half pitches) and its edges on the site grid, in
 # database units
 set half_pitch [expr {[dbu $pin_track_pitch] / 2}]
 set best {}
-for {set half_pitches [expr {int([dbu $bank_channel] / $half_pitch) - 12}]} \
-        {$half_pitches < [dbu $bank_channel] / $half_pitch + 12} {incr half_pitches 2} {
-    set channel [expr {$half_pitches * $half_pitch}]
-    if {(2 * [$bank_lef getWidth] + $channel) % $site_step != 0} continue
-    set miss [expr {abs($channel - [dbu $bank_channel])}]
-    if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $channel] }
+for {set half_pitches [expr {int([dbu $spine_width] / $half_pitch) - 40}]} \
+        {$half_pitches < [dbu $spine_width] / $half_pitch + 40} {incr half_pitches} {
+    if {$half_pitches % 2 == 0} continue
+    set spine [expr {$half_pitches * $half_pitch}]
+    if {$spine % $site_step != 0 || [$bank_lef getWidth] % $site_step != 0} continue
+    set miss [expr {abs($spine - [dbu $spine_width])}]
+    if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $spine] }
 }
-if {$best eq ""} { error "floorplan: no channel near $bank_channel um fits the M5 and site grids" }
-set bank_channel [microns [lindex $best 1]]
-if {$bank_channel > 12.0} { error "floorplan: channel $bank_channel um is over 12 um" }
-set die_width [expr {2 * $bank_width + $bank_channel}]
+if {$best eq ""} { error "floorplan: no spine near $spine_width um fits the M5 and site grids" }
+set spine_width [microns [lindex $best 1]]
+set spine_left $bank_width
+set spine_right [expr {$bank_width + $spine_width}]
+
+
+# Choose the gap between the north banks nearest its target
+# The gap is centred over the spine and the spare width goes to the outer
+# sides. The west copy must stand on whole M5 pitches, and the east copy's
+# pins come back onto the grid only with a gap of an odd number of half
+# pitches.
+set best {}
+for {set half_pitches 1} {$half_pitches < [dbu $spine_width] / $half_pitch} {incr half_pitches 2} {
+    set gap [expr {$half_pitches * $half_pitch}]
+    set offset [expr {([dbu $spine_width] - $gap) / 2}]
+    if {([dbu $spine_width] - $gap) % 2 != 0 || $offset % [dbu $pin_track_pitch] != 0} continue
+    set miss [expr {abs($gap - [dbu $north_bank_gap])}]
+    if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $gap $offset] }
+}
+if {$best eq ""} { error "floorplan: no north bank gap near $north_bank_gap um fits the M5 grid" }
+set north_bank_gap [microns [lindex $best 1]]
+set north_offset [microns [lindex $best 2]]
+if {$north_bank_gap > 12.0} { error "floorplan: north bank gap $north_bank_gap um is over 12 um" }
+set gap_left [expr {$north_offset + $bank_width}]
+set gap_right [expr {$gap_left + $north_bank_gap}]
+set die_width [expr {2 * $bank_width + $spine_width}]
 set die_height [expr {round($die_width / $aspect_ratio / $row_height) * $row_height}]
 set band_bottom $bank_height
 set band_top [expr {$die_height - $bank_height}]
 set centre_x [expr {$die_width / 2}]
 set centre_y [expr {$die_height / 2}]
-puts [format "floorplan: die %.3f x %.3f um, bank %.3f x %.3f um, channel %.3f um, band %.3f um high" \
-    $die_width $die_height $bank_width $bank_height $bank_channel [expr {$band_top - $band_bottom}]]
+puts [format "floorplan: die %.3f x %.3f um, bank %.3f x %.3f um, spine %.3f um, north gap %.3f um, band %.3f um high" \
+    $die_width $die_height $bank_width $bank_height $spine_width $north_bank_gap [expr {$band_top - $band_bottom}]]
 initialize_floorplan -site $site_name \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0 0 $die_width $die_height]
 source $tracks_tcl
 set_layers
 
-# Keep rows in the band only
-# The channels between banks stay plain.
-set removed 0
+# Keep rows in the band, the spine and the north gap only
+# Rows beside the banks are cut back to the spine or the gap, on whole
+# sites, so that no cell stands over a bank.
+set kept 0
 foreach row [$block_db getRows] {
     set box [$row getBBox]
-    if {[$box yMin] < [dbu $band_bottom] || [$box yMax] > [dbu $band_top]} {
-        odb::dbRow_destroy $row
-        incr removed
+    incr kept
+    if {[$box yMin] >= [dbu $band_bottom] && [$box yMax] <= [dbu $band_top]} continue
+    if {[$box yMax] <= [dbu $band_bottom]} {
+        lassign [list $spine_left $spine_right] low high
+    } else {
+        lassign [list $gap_left $gap_right] low high
     }
+    set low [expr {int(ceil(double([dbu $low]) / $site_step)) * $site_step}]
+    set high [expr {int(floor(double([dbu $high]) / $site_step)) * $site_step}]
+    set name [$row getName]
+    set orientation [$row getOrient]
+    set y [$box yMin]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block_db $name $site $low $y $orientation HORIZONTAL [expr {($high - $low) / $site_step}] $site_step
 }
-puts "floorplan: $removed rows outside the band removed, [llength [$block_db getRows]] left"
+puts "floorplan: $kept rows, those beside the banks cut back to the spine and the north gap"
 
 # Place the banks 2 x 2 with their pin edges facing the band
 # The bank's pins are on its north edge, so the north copies are mirrored
@@ -91,9 +152,9 @@ puts "floorplan: $removed rows outside the band removed, [llength [$block_db get
 # centre. Both east corners lie on the M5 grid.
 set banks [instances_of $bank_master]
 if {[llength $banks] != 4} { error "floorplan: [llength $banks] instances of $bank_master, expected 4" }
-set east_x [expr {$bank_width + $bank_channel}]
+set east_x $spine_right
 set north_y [expr {$die_height - $bank_height}]
-foreach bank $banks {x y orientation} [list 0 0 R0 $east_x 0 MY 0 $north_y MX $east_x $north_y R180] {
+foreach bank $banks {x y orientation} [list 0 0 R0 $east_x 0 MY $north_offset $north_y MX $gap_right $north_y R180] {
     place_macro -macro_name [$bank getName] -location [list $x $y] -orientation $orientation -exact
     $bank setPlacementStatus FIRM
     puts "floorplan: [$bank getName] at $x $y $orientation"
@@ -130,7 +191,7 @@ puts [format "floorplan: sensor at %.3f %.3f, %.1f um from the centre" $sensor_x
 # Keep cells out of the sensor halo
 set halo_box [list [expr {$sensor_x - $sensor_halo}] [expr {$sensor_y - $sensor_halo}] \
     [expr {$sensor_x + $sensor_width + $sensor_halo}] [expr {$sensor_y + $sensor_height + $sensor_halo}]]
-cut_rows -halo_width_x $sensor_halo -halo_width_y $sensor_halo
+cut_row_span {*}$halo_box
 create_blockage -region $halo_box
 
 # Block signal routing over the sensor below M7
@@ -155,12 +216,15 @@ foreach layer {M1 M2 M3 M4 M5 M6} {
         [$sensor_box xMin] [$sensor_box yMin] [$sensor_box xMax] $top
 }
 
-# Stand the queue SRAMs upright at the north side of the band
-# The request queue goes west and the egress queue east, each with its pin
-# edge facing the centre, so ingress and egress lie between them and the
-# south pins. Corners are snapped to the rows and to the M4 tracks.
+# Stand the queue SRAMs as a facing pair in the spine
+# The request queue goes west and the egress queue east, each with its back
+# to a bank and its pin edge facing the other, turned so that the read data
+# pins come nearest the band. Corners are snapped to the rows and sites.
 proc snap_down {value step} {
     return [expr {floor($value / $step + 1e-6) * $step}]
+}
+proc snap_up {value step} {
+    return [expr {ceil($value / $step - 1e-6) * $step}]
 }
 set queues {}
 foreach inst [instances_of $queue_master] {
@@ -173,49 +237,72 @@ foreach inst [instances_of $queue_master] {
     }
 }
 if {[dict size $queues] != 2} { error "floorplan: expected one request and one egress queue SRAM" }
-dict for {side inst} $queues {
-    set width [microns [[$inst getMaster] getWidth]]
-    set height [microns [[$inst getMaster] getHeight]]
-    set y [snap_down [expr {$band_top - $queue_north_gap - $height}] 2.16]
-    if {$side eq "west"} {
-        set x [snap_down [expr {$centre_x - $queue_offset - $width}] 0.054]
-        set orientation MY
-    } else {
-        set x [expr {[snap_down [expr {$centre_x + $queue_offset}] 0.054] + 0.054}]
-        set orientation R0
-    }
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
-    $inst setPlacementStatus FIRM
-    puts [format "floorplan: %s at %.3f %.3f %s" [$inst getName] $x $y $orientation]
-}
+set queue_master_db [[lindex [dict values $queues] 0] getMaster]
+set queue_width [microns [$queue_master_db getWidth]]
+set queue_height [microns [$queue_master_db getHeight]]
+set queue_y [snap_down [expr {$band_bottom - $queue_band_gap - $queue_height}] 2.16]
 
-# Thin out the cells in the strips beside the sensor and the queue SRAMs
-# These strips carry the whole bus and the bank-port wires past the macros,
-# and cells there take the tracks that the router needs to get by.
-set corridors [list \
-    [list [expr {$sensor_x - $sensor_halo}] $band_bottom [expr {$sensor_x + $sensor_width + $sensor_halo}] \
-        [expr {$sensor_y - $sensor_halo}]] \
-    [list [expr {$sensor_x - $sensor_halo}] [expr {$sensor_y + $sensor_height + $sensor_halo + $sensor_capture_depth}] \
-        [expr {$sensor_x + $sensor_width + $sensor_halo}] $band_top]]
-dict for {side inst} $queues {
-    set box [$inst getBBox]
-    set low_x [expr {[microns [$box xMin]] - 1.08}]
-    set high_x [expr {[microns [$box xMax]] + 1.08}]
-    lappend corridors [list $low_x $band_bottom $high_x [expr {[microns [$box yMin]] - 1.08}]]
-    lappend corridors [list $low_x [expr {[microns [$box yMax]] + 1.08}] $high_x $band_top]
+# Both orientations flip the SRAMs about x, so their M4 pins land on the
+# M4 tracks only with the corner moved onto twice the track offset less
+# the height
+set m4_grid [$block_db findTrackGrid [$tech findLayer M4]]
+lassign [$m4_grid getGridPatternY 0] m4_origin m4_count m4_step
+set flipped_shift [expr {(2 * ($m4_origin % $m4_step) - [dbu $queue_height]) % $m4_step}]
+set queue_y [expr {$queue_y - [microns $m4_step] + [microns $flipped_shift]}]
+set queue_x [dict create \
+    west [snap_up [expr {$spine_left + $queue_bank_clearance}] 0.054] \
+    east [snap_down [expr {$spine_right - $queue_bank_clearance - $queue_width}] 0.054]]
+set queue_gap [expr {[dict get $queue_x east] - [dict get $queue_x west] - $queue_width}]
+if {$queue_gap < $queue_min_gap} {
+    error [format "floorplan: %.2f um between the queue SRAMs' pin edges, under %.1f um" $queue_gap $queue_min_gap]
 }
+dict for {side inst} $queues {
+    set orientation [expr {$side eq "west" ? "R180" : "MX"}]
+    place_macro -macro_name [$inst getName] -location [list [dict get $queue_x $side] $queue_y] \
+        -orientation $orientation -exact
+    $inst setPlacementStatus FIRM
+    puts [format "floorplan: %s at %.3f %.3f %s" [$inst getName] [dict get $queue_x $side] $queue_y $orientation]
+}
+puts [format "floorplan: %.2f um between the queue SRAMs' pin edges" $queue_gap]
+
+# Keep cells off the SRAMs' pin edges
+# The wires from their closely spaced M4 pins need room to spread out
+# before they turn, so the rows stop short of the pin edges.
+set west_edge [expr {[dict get $queue_x west] + $queue_width}]
+set east_edge [dict get $queue_x east]
+cut_row_span $west_edge $queue_y [expr {$west_edge + $queue_pin_clearance}] [expr {$queue_y + $queue_height}]
+cut_row_span [expr {$east_edge - $queue_pin_clearance}] $queue_y $east_edge [expr {$queue_y + $queue_height}]
+
+# Thin out the cells around the sensor
+# The bus and the wires between the band's halves pass the sensor above and
+# below it, and cells there take the tracks that they need to get by.
+set corridor_left [expr {$sensor_x - $sensor_halo - $corridor_margin}]
+set corridor_right [expr {$sensor_x + $sensor_width + $sensor_halo + $corridor_margin}]
+set capture_top [expr {$sensor_y + $sensor_height + $sensor_halo + $sensor_capture_depth}]
+set corridors [list \
+    [list $corridor_left $band_bottom $corridor_right [expr {$sensor_y - $sensor_halo}]] \
+    [list $corridor_left $capture_top $corridor_right $band_top] \
+    [list $corridor_left [expr {$sensor_y - $sensor_halo}] [expr {$sensor_x - $sensor_halo}] $capture_top] \
+    [list [expr {$sensor_x + $sensor_width + $sensor_halo}] [expr {$sensor_y - $sensor_halo}] $corridor_right $capture_top]]
 foreach box $corridors {
     create_blockage -region $box -max_density $corridor_density
 }
 
-# Cut rows around the SRAMs and add taps
-# The rows stop well short of the SRAMs' sides, so that the wires from
-# their tightly spaced M4 pins can spread out before they turn.
+# Cut rows around the macros and add taps
 tapcell -tapcell_master TAPCELL[cell_suffix [lindex $vts 0]] \
     -endcap_master TAPCELL[cell_suffix [lindex $vts 0]] \
-    -distance $tap_distance -halo_width_x $queue_pin_clearance -halo_width_y 1.08
+    -distance $tap_distance -halo_width_x 1.08 -halo_width_y 1.08
 
 source flow/$block/pdn.tcl
+
+# Keep top signals off the banks
+# M7 over the banks carries their current down to their M6 straps.
+foreach bank $banks {
+    set box [$bank getBBox]
+    foreach layer $bank_blocked_layers {
+        odb::dbObstruction_create $block_db [$tech findLayer $layer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+}
 
 # Swap in scan flops
 # The swap makes each flop anew, so it comes before the flops join groups.
@@ -239,6 +326,7 @@ proc net_stage {net input_side} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
             if {$inst in $cells || $input_side != [$iterm isInputSignal]} continue
+            if {[[$inst getMaster] isBlock]} continue
             lappend cells $inst
             if {[is_flop $inst]} {
                 lappend flops $inst
@@ -319,53 +407,117 @@ foreach iterm [$sensor getITerms] {
 }
 puts "floorplan: $count cells kept beside the sensor pins"
 
-# Put the south and north pins on M7 around the centre
-# The pin placer takes the banks under these edges for blockages, so the
-# pins go here, on every second M7 track that keeps two tracks from a strap.
-set edge_tracks [[$block_db findTrackGrid [$tech findLayer $edge_pin_layer]] getGridX]
-set track_pitch [expr {[lindex $edge_tracks 1] - [lindex $edge_tracks 0]}]
-set strap_spans {}
-foreach net {VDD VSS} {
-    foreach swire [[$block_db findNet $net] getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia] || [[$box getTechLayer] getName] ne $edge_pin_layer} continue
-            lappend strap_spans [list [expr {[$box xMin] - 2 * $track_pitch}] [expr {[$box xMax] + 2 * $track_pitch}]]
+# Keep the APB block in the north gap and ingress in the spine
+# The APB block with its synchronizers stands under the APB pins, so that
+# the gap is no empty channel. The spine takes ingress and the egress
+# stage's output registers, next to the south pins.
+proc in_group {inst} {
+    return [expr {[$inst getGroup] ne "NULL"}]
+}
+proc module_cells {prefixes} {
+    set members {}
+    foreach inst [$::block_db getInsts] {
+        if {[in_group $inst]} continue
+        set name [$inst getName]
+        foreach prefix $prefixes {
+            if {[string match $prefix.* $name] || [string match "$prefix\\\[*" $name]} { lappend members $inst }
         }
     }
+    return $members
 }
-proc place_edge_pins {ports y span} {
-    set low [dbu [expr {$::centre_x - $span / 2}]]
-    set high [dbu [expr {$::centre_x + $span / 2}]]
+
+# The south port registers and the cells between them and the pins stand
+# at the spine's foot
+set foot_members {}
+foreach port [dict get $sides south] {
+    set bterm [$block_db findBTerm $port]
+    if {[$bterm getNet] eq "NULL" || [string match scan_* $port] || $port in {clk rst_n}} continue
+    lassign [net_stage [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}]] cells flops
+    foreach inst $cells {
+        if {![in_group $inst] && $inst ni $foot_members} { lappend foot_members $inst }
+    }
+}
+foreach inst $foot_members {
+    set ::foot_member([$inst getName]) 1
+}
+set north_members [module_cells $north_gap_modules]
+set spine_members [lmap inst [module_cells $spine_modules] {
+    if {[info exists ::foot_member([$inst getName])]} continue
+    set inst
+}]
+set foot_top $spine_foot_height
+foreach {name members box} [list north_gap $north_members [list $gap_left $band_top $gap_right $die_height] \
+        spine_foot $foot_members [list $spine_left 0 $spine_right $foot_top] \
+        spine $spine_members [list $spine_left $foot_top $spine_right $band_bottom]] {
+    set region [odb::dbRegion_create $block_db $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region {*}[lmap value $box { dbu $value }]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members {
+        $group addInst $inst
+    }
+    puts "floorplan: [llength $members] cells kept in the $name region"
+}
+
+# Put the south pins at the spine's foot and the APB pins at the gap's head
+# They take every second track of M5 and M7, four tracks in from the banks
+# and two clear of a strap, in name order so that each bus stays together.
+proc free_tracks {layer low high} {
+    set grid [$::block_db findTrackGrid [$::tech findLayer $layer]]
+    set positions [$grid getGridX]
+    set pitch [expr {[lindex $positions 1] - [lindex $positions 0]}]
+    set straps {}
+    foreach net {VDD VSS} {
+        foreach swire [[$::block_db findNet $net] getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
+                lappend straps [list [expr {[$box xMin] - 2 * $pitch}] [expr {[$box xMax] + 2 * $pitch}]]
+            }
+        }
+    }
+    set low [expr {[dbu $low] + 4 * $pitch}]
+    set high [expr {[dbu $high] - 4 * $pitch}]
     set tracks {}
     set last_used -1
-    foreach x $::edge_tracks {
-        if {$x < $low || $x > $high || $x - $last_used < 2 * $::track_pitch} continue
+    foreach x $positions {
+        if {$x < $low || $x > $high || ($last_used >= 0 && $x - $last_used < 2 * $pitch)} continue
         set clear 1
-        foreach strap $::strap_spans {
+        foreach strap $straps {
             if {$x > [lindex $strap 0] && $x < [lindex $strap 1]} { set clear 0 }
         }
         if {!$clear} continue
-        lappend tracks $x
+        lappend tracks [list $x $layer]
         set last_used $x
     }
-    if {[llength $tracks] < [llength $ports]} {
-        error "floorplan: [llength $tracks] free $::edge_pin_layer tracks for [llength $ports] pins"
+    return $tracks
+}
+
+proc place_edge_pins {ports y low high} {
+    set tracks {}
+    foreach layer $::spine_pin_layers {
+        lappend tracks {*}[free_tracks $layer $low $high]
     }
-    set index [expr {([llength $tracks] - [llength $ports]) / 2}]
+    set tracks [lsort -integer -index 0 $tracks]
+    if {[llength $tracks] < [llength $ports]} {
+        error "floorplan: [llength $tracks] free tracks for [llength $ports] pins"
+    }
+    set step [expr {double([llength $tracks]) / [llength $ports]}]
+    set index 0
     foreach port [lsort -dictionary $ports] {
-        place_pin -pin_name $port -layer $::edge_pin_layer \
-            -location [list [microns [lindex $tracks $index]] $y] -pin_size {0.032 0.4}
+        lassign [lindex $tracks [expr {int($index * $step)}]] x layer
+        set width [microns [[$::tech findLayer $layer] getWidth]]
+        place_pin -pin_name $port -layer $layer -location [list [microns $x] $y] -pin_size [list $width 0.4]
         incr index
     }
 }
-place_edge_pins [dict get $sides south] 0.2 $south_pin_span
-place_edge_pins [dict get $sides north] [expr {$die_height - 0.2}] $north_pin_span
+place_edge_pins [dict get $sides south] 0.2 $spine_left $spine_right
+place_edge_pins [dict get $sides north] [expr {$die_height - 0.2}] $gap_left $gap_right
 
 # Spread the pass-through pins over the band height on M4 and M6
 set band_range [format %.3f-%.3f $band_bottom $band_top]
 set_io_pin_constraint -pin_names [dict get $sides west] -region left:$band_range
 set_io_pin_constraint -pin_names [dict get $sides east] -region right:$band_range
-place_pins -hor_layers $side_pin_layers -ver_layers $edge_pin_layer -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers $side_pin_layers -ver_layers [lindex $spine_pin_layers end] -min_distance 2 -min_distance_in_tracks
 dict for {side ports} $sides {
     puts "floorplan: [llength $ports] pins on the $side edge"
 }

@@ -15,12 +15,14 @@ set sensor_centre_y [expr {$sensor_y + $sensor_height / 2}]
 set bump_x0 [expr {fmod($sensor_centre_x - $bump_pitch / 4, $bump_pitch)}]
 set bump_y0 [expr {fmod($sensor_centre_y, $bump_pitch)}]
 
-# Straps under the bumps on M9, four per bump column
-# The deck allows M9 no wider than 2 um, so each bump lands on four straps
-# that together span most of its width.
-set m9_width 1.9
-set m9_straps {-3.75 -1.25 1.25 3.75}
-set m8_width 1.6
+# Straps under the bumps on M9, three per bump column
+# M9 may be at most 2 um wide (M9.W.5). pdngen drops a strap that stands 2 um
+# or less from another strap of its net, so three 2 um straps stand 4.1 um
+# apart under the 10 um bump.
+set m9_width 2.0
+set m9_straps {-4.1 0.0 4.1}
+set m8_width 2.0
+set m8_pitch 6.0
 set m7_width 0.544
 
 # Band: rails, M5 straps up to M7 through sparse M6 straps
@@ -36,7 +38,9 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -off
 add_pdn_stripe -grid core -layer M7 -width $m7_width -pitch 10.0 -offset 2.5 -spacing [expr {5.0 - $m7_width}]
 
 # M8 and M9 mesh
-add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch 10.0 -offset 1.7 -spacing [expr {5.0 - $m8_width}]
+# M8 is as wide as its LEF allows, with the 1 um that long M8 edges need
+# (M8.S.8).
+add_pdn_stripe -grid core -layer M8 -width $m8_width -pitch $m8_pitch -offset 1.7 -spacing [expr {$m8_pitch / 2 - $m8_width}]
 foreach {net shift} {VDD 0.0 VSS 20.0} {
     foreach position $m9_straps {
         set offset [expr {fmod($bump_x0 + $shift + $position + $bump_pitch, $bump_pitch)}]
@@ -53,9 +57,20 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Banks: their M6 straps meet the M7 straps
+# Banks: dense M7 straps meet their M6 straps
+# No top signal crosses a bank, so M7 there carries supply alone, VDD and
+# VSS in turn every 0.96 um. A VDD strap stands on each bank's centre line,
+# so that the pattern, and the bank's supply pins under it, are the same in
+# every orientation of a copy.
+# The offsets place each strap's centre line.
+set bank_m7_pitch 1.92
 define_pdn_grid -name bank -voltage_domains CORE -macro -cells $bank_master -halo {0 0 0 0}
+foreach {net shift} {VDD 0.0 VSS 0.96} {
+    add_pdn_stripe -grid bank -layer M7 -nets $net -width $m7_width -pitch $bank_m7_pitch \
+        -offset [expr {fmod($bank_width / 2 + $shift, $bank_m7_pitch)}]
+}
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid bank -layers {M7 M8} -cut_pitch 0.078
 
 # Sensor: its M7 pins meet the M8 straps
 define_pdn_grid -name sensor -voltage_domains CORE -macro -cells $sensor_master -halo {1.0 1.0 1.0 1.0}

@@ -26,11 +26,16 @@ estimate_parasitics -placement
 repair_design
 detailed_placement
 
-# Count the congested gcells of a global route
+# Count the gcells of a global route with more wires than tracks
+# The report also lists gcells that are exactly full, which the detailed
+# router can take.
 proc congested_gcells {path} {
     if {![file exists $path]} { return 0 }
     set file [open $path]
-    set count [regexp -all -line {^violation type} [read $file]]
+    set count 0
+    foreach {all capacity usage} [regexp -all -inline {capacity:(\d+) usage:(\d+)} [read $file]] {
+        if {$usage > $capacity} { incr count }
+    }
     close $file
     return $count
 }

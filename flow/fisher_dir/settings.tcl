@@ -12,42 +12,54 @@ set sensor_views views
 set queue_master fakeregfile_128x64
 
 # Floorplan
-# The die is two bank widths and the channel wide, and 1.2 times less tall.
-# The channel is an odd number of half M5 pitches, so that the east copies
-# keep their pins on the top's M5 tracks.
+# The die is two bank widths and the spine wide, and 1.2 times less tall.
+# The spine is an odd number of half M5 pitches, so that the east copies
+# keep their pins on the top's M5 tracks, and a whole number of sites.
 set aspect_ratio 1.2
-set bank_channel 10.008
+set spine_width 33.9
 set row_height 0.270
 
+# Spine and north gap
+# The north banks stand apart by the gap, centred over the spine, with the
+# spare width at their outer sides. Registers of these units are held in
+# the gap and the spine.
+set north_bank_gap 11.0
+set north_gap_modules {u_regs.u_apb_slave u_regs.u_irq_sync u_reset_apb}
+set spine_modules {u_ingress}
+set spine_foot_height 10.8
+set bank_blocked_layers {M7}
+
 # Sensor
-# Centred, the sensor stands over the channel between the bank copies, where
-# the fewest bank pins reach the band under its keep-out.
-set sensor_offset {0.0 0.0}
+# Centred, the sensor stands over the spine between the bank pin fields.
+set sensor_offset {12.0 0.0}
 set sensor_halo 4.0
 set sensor_capture_depth 6.0
 
 # Queue SRAMs
-# They stand near the ends of the band, so that little besides the bus has
-# to pass them, with room in front of their pin edges for the pin wires.
-set queue_offset 112.0
-set queue_north_gap 4.0
-set queue_pin_clearance 4.32
+# They face each other across the spine, read data pins toward the band,
+# far enough below the band for the wires that climb past them to spread. The gap between their pin edges carries ingress and the wires
+# that climb to the band, and must stay 14 um or more.
+set queue_bank_clearance 0.27
+set queue_band_gap 10.8
+set queue_pin_clearance 3.24
+set queue_min_gap 14.0
 
 # Pass-through strips, corridors and taps
 # Cells in the strips beside the sensor and the SRAMs are held to a low
 # density, because the whole bus passes the macros there.
 set pass_strip_width 10.0
 set corridor_density 30
+set corridor_margin 8.0
 set tap_distance 25
 
 # Pins
+# South pins stand at the spine's foot, APB pins at its head over the APB
+# block, pass-through pins on the band's ends.
 set bank_pin_layer M5
 set pin_track_pitch 0.048
 set pin_track_offset 0.012
-set edge_pin_layer M7
+set spine_pin_layers {M5 M7}
 set side_pin_layers {M4 M6}
-set south_pin_span 80.0
-set north_pin_span 40.0
 
 # Routing
 set min_routing_layer M2
@@ -75,5 +87,5 @@ set hold_margin 10
 # nothing on M6 and M7.
 set clock_min_routing_layer M4
 set route_adjustments {M2 0.05 M3 0.05 M4 0.05 M5 0.05 M6 0.0 M7 0.0}
-set route_congestion_limit 10
+set route_congestion_limit 40
 set detail_route_seconds 1200

@@ -6,13 +6,13 @@ MACRO dir_bank
   CLASS BLOCK ;
   ORIGIN 0 0 ;
   FOREIGN dir_bank 0 0 ;
-  SIZE 139.992 BY 92.070 ;
+  SIZE 122.040 BY 91.800 ;
   PIN clk
     DIRECTION INPUT ;
     USE CLOCK ;
     PORT
       LAYER M5 ;
-        RECT 130.128 91.830 130.152 92.070 ;
+        RECT 121.728 91.560 121.752 91.800 ;
     END
   END clk
   PIN op_valid
@@ -20,7 +20,7 @@ MACRO dir_bank
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 130.320 91.830 130.344 92.070 ;
+        RECT 121.824 91.560 121.848 91.800 ;
     END
   END op_valid
   PIN res_valid
@@ -28,7 +28,7 @@ MACRO dir_bank
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT 130.512 91.830 130.536 92.070 ;
+        RECT 121.920 91.560 121.944 91.800 ;
     END
   END res_valid
   PIN VDD
@@ -36,12 +36,12 @@ MACRO dir_bank
     USE POWER ;
     PORT
       LAYER M6 ;
-        RECT 0.000 2.500 139.992 3.044 ;
+        RECT 0.000 2.500 122.040 3.044 ;
     END
   END VDD
   OBS
     LAYER M1 ;
-      RECT 0.000 0.000 139.992 92.070 ;
+      RECT 0.000 0.000 122.040 91.800 ;
   END
 END dir_bank
 END LIBRARY
