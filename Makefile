@@ -26,7 +26,7 @@ SDC_fisher_dir ?= constraints/fisher_dir_func.sdc
 
 # Checks that make test runs, in order
 TEST_TARGETS := check-floorplan-cases test-check-floorplan-fisher_dir xcheck xcheck-cases scan-check-cases \
-    check-targets-cases place-dir_bank eqcheck-dir_bank check-floorplan-dir_bank early-dir_bank early-synth-fisher_dir
+    check-targets-cases handoff-check-cases place-dir_bank eqcheck-dir_bank check-floorplan-dir_bank early-dir_bank early-synth-fisher_dir
 
 include tools/tools.mk
 -include flow/fisher_dir/top.mk
@@ -136,12 +136,16 @@ views-dir_bank: $(BANK)/views/dir_bank_ss.lib
 
 $(BANK)/views.inputs: $(BANK)/final.def FORCE
 	$(call update_stamp,$@,$(BANK)/final.def flow/dir_bank/views.tcl flow/dir_bank/modes.tcl \
-	    constraints/dir_bank_shift.sdc $(BANK_FLOW),$(VTS) $(MACROS_dir_bank) $(THREADS))
+	    constraints/dir_bank_shift.sdc scripts/bank_supply_pins.py scripts/bank_power_sources.py \
+	    $(BANK_FLOW),$(VTS) $(MACROS_dir_bank) $(THREADS))
 
+# The abstract's supply pins are cut down to where the top's M7 straps cross
+# the bank's M6 straps.
 $(BANK)/views/dir_bank_ss.lib: $(BANK)/views.inputs
 	$(call run_pnr,dir_bank,views,FF)
 	$(call run_pnr,dir_bank,views,TT)
 	$(call run_pnr,dir_bank,views,SS)
+	python3 scripts/bank_supply_pins.py --lef $(BANK)/views/dir_bank.lef
 	$(call run_pnr,dir_bank,modes,,func)
 	$(call run_pnr,dir_bank,modes,,shift)
 
@@ -154,22 +158,10 @@ image-dir_bank: $(BANK)/final.gds
 power-sources-dir_bank: $(BANK)/final.def
 	python3 scripts/bank_power_sources.py --def $< --out signoff/dir_bank.power.toml
 
-# Hand-off set of the routed bank
-HANDOFF_BANK := $(BUILD)/handoff/dir_bank
-handoff-dir_bank: $(BANK)/views/dir_bank_ss.lib $(BANK)/final.gds
-	@rm -rf $(HANDOFF_BANK)
-	@mkdir -p $(HANDOFF_BANK)
-	cp $(BANK)/final.gds $(HANDOFF_BANK)/dir_bank.gds
-	cp $(BANK)/final.v $(HANDOFF_BANK)/dir_bank.v
-	cp $(BANK)/views/dir_bank.lef $(HANDOFF_BANK)/dir_bank.lef
-	@for name in ss tt ff; do \
-	    cp $(BANK)/views/dir_bank_$$name.lib $(BANK)/views/dir_bank_$$name.spef $(HANDOFF_BANK)/ || exit 1; done
-	@for mode in func shift; do cp $(BANK)/views/dir_bank_$$mode.sdc $(HANDOFF_BANK)/ || exit 1; done
-	@cd $(HANDOFF_BANK) && sha256sum * > SHA256SUMS
-	@echo "handoff-dir_bank: $$(ls $(HANDOFF_BANK) | wc -l) files in $(HANDOFF_BANK)"
+include flow/handoff.mk
 
 # Whole sign-off run of the routed bank
-signoff-dir_bank: handoff-dir_bank
+signoff-dir_bank: views-dir_bank final-dir_bank
 	signoff run signoff/dir_bank.toml --out $(BUILD)/flow/signoff-bank -j $(THREADS)
 
 # Equivalence of the placed bank with its RTL
@@ -272,11 +264,12 @@ check-targets:
 	python3 scripts/check_targets.py --top $(FLAT_TOP) --bank $(FLAT_BANK) --flat $(FLAT)
 
 # Every level from its RTL to GDS, signed off, then the project's own checks
+# and the hand-off views
 # The top's sign-off reads the bank's run through its [[macro]] report.
 .PHONY: signoff handoff
 signoff:
 	$(MAKE) --no-print-directory signoff-dir_bank
-	$(MAKE) --no-print-directory handoff-fisher_dir
+	$(MAKE) --no-print-directory final-fisher_dir
 	signoff run signoff/fisher_dir.toml --out $(BUILD)/top/signoff-top -j $(THREADS)
 	$(MAKE) --no-print-directory flat-timing check-targets FLAT_TOP=$(BUILD)/top/signoff-top FLAT_BANK=$(BUILD)/flow/signoff-bank
 	python3 scripts/xcheck.py dir_bank --netlist $(BANK)/final.v
@@ -284,16 +277,14 @@ signoff:
 	python3 scripts/xcheck.py fisher_dir --netlist $(TOP)/final.v --netlist $(BANK)/final.v
 	python3 scripts/scan_shift_check.py --top fisher_dir --netlist $(TOP)/final.v --netlist $(BANK)/final.v \
 	    --report fisher_dir=$(TOP)/place.log --report dir_bank=$(BANK)/place.log --out $(BUILD)/xcheck/scan_fisher_dir
-
-# Hand-off views of both levels
-handoff: handoff-dir_bank handoff-fisher_dir
+	$(MAKE) --no-print-directory handoff
 
 # Constraints of the top on its synthesized netlist, for CI
 # CI places no bank, so synthesis and the early run take the bank's outline
 # views, whose one budget view stands for every corner.
 .PHONY: early-synth-fisher_dir
 OUTLINE := $(BUILD)/ci/outline
-early-synth-fisher_dir:
+early-synth-fisher_dir: queue-abstract
 	@mkdir -p $(OUTLINE)
 	tclsh scripts/bank_outline_views.tcl $(OUTLINE)/bank_outline
 	$(MAKE) --no-print-directory BUILD=$(OUTLINE) BANK_VIEWS=$(OUTLINE)/bank_outline synth-fisher_dir

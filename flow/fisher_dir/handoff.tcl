@@ -3,8 +3,8 @@
 source flow/common/setup.tcl
 set corner $::env(CORNER)
 set name [string tolower $corner]
-set handoff_dir [file join [file dirname $build_dir] handoff $block]
-file mkdir $handoff_dir
+set views_dir $build_dir/views
+file mkdir $views_dir
 read_kit_lefs
 read_lef $bank_views/$bank_master.lef
 read_lef $sensor_views/$sensor_master.lef
@@ -15,16 +15,20 @@ read_db $build_dir/final.odb
 
 # Extract this corner's parasitics
 # The extractor refuses a layout with shorts. The view is then written from
-# the placement estimate and the corner has no SPEF, which the make target
-# reports as a failure once every corner is written.
+# the placement estimate, the corner has no SPEF, and the note beside the
+# view says so, so that the hand-off check reports the missing SPEF.
 define_process_corner -ext_model_index 0 X
-file delete $handoff_dir/${block}_$name.spef
+file delete $views_dir/${block}_$name.spef
 set extracted [expr {![catch {extract_parasitics -ext_model_file $rcx_rules} message]}]
+set note [open $views_dir/${block}_$name.parasitics w]
 if {$extracted} {
-    write_spef $handoff_dir/${block}_$name.spef
+    write_spef $views_dir/${block}_$name.spef
+    puts $note "parasitics extracted from the routed database"
 } else {
     puts "handoff: extraction refused ($message), $corner view from the placement estimate"
+    puts $note "parasitics estimated from placement, because the extractor refused the routed database"
 }
+close $note
 
 # Time the functional mode without port drivers
 # A view written with them would count the driver into every arc.
@@ -33,15 +37,15 @@ set ::block_views 1
 read_constraints
 set_propagated_clock [all_clocks]
 if {$extracted} {
-    read_spef $handoff_dir/${block}_$name.spef
+    read_spef $views_dir/${block}_$name.spef
 } else {
     estimate_parasitics -placement
 }
 
 # Write one corner's timing view, and the abstract once
-write_timing_model -library_name ${block}_$name $handoff_dir/${block}_$name.lib
+write_timing_model -library_name ${block}_$name $views_dir/${block}_$name.lib
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $handoff_dir/$block.lef
+    write_abstract_lef -bloat_occupied_layers $views_dir/$block.lef
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -22,7 +22,7 @@ TOP_FLOW := flow/fisher_dir/settings.tcl $(FLOW_COMMON) tools/tools.mk $(SDC_fis
 
 .PHONY: floorplan-fisher_dir place-fisher_dir check-floorplan-fisher_dir test-check-floorplan-fisher_dir \
         early-fisher_dir bank-outline-views sensor-views clock-fisher_dir route-fisher_dir final-fisher_dir \
-        handoff-fisher_dir image-fisher_dir power-sources-fisher_dir
+        handoff-fisher_dir image-fisher_dir power-sources-fisher_dir queue-abstract
 
 # Views of the planned bank outline, for runs before the bank is placed
 bank-outline-views:
@@ -32,13 +32,21 @@ bank-outline-views:
 sensor-views:
 	tclsh scripts/sensor_views.tcl
 
+# Queue SRAM abstract with M4 obstructed up to the pin edge, read by every
+# layout stage in place of the kit's
+QUEUE_LEF := $(BUILD)/views/fakeregfile_128x64.lef
+queue-abstract: $(QUEUE_LEF)
+
+$(QUEUE_LEF): scripts/macro_abstract.py
+	python3 scripts/macro_abstract.py --lef $(call kit_value,platform_lef_dir)/fakeregfile_128x64.lef --out $@
+
 floorplan-fisher_dir: $(TOP)/floorplan.def
 
-$(TOP)/floorplan.inputs: $(TOP)/synth.v FORCE
+$(TOP)/floorplan.inputs: $(TOP)/synth.v $(QUEUE_LEF) FORCE
 	@for view in $(BANK_VIEW_FILES); do \
 	    test -f $$view || { echo "floorplan-fisher_dir: $$view is missing"; exit 1; }; done
-	$(call update_stamp,$@,$(TOP)/synth.v $(BANK_VIEW_FILES) flow/fisher_dir/floorplan.tcl flow/fisher_dir/pdn.tcl \
-	    $(TOP_FLOW),$(VTS) $(MACROS_fisher_dir) $(THREADS) $(BANK_VIEWS))
+	$(call update_stamp,$@,$(TOP)/synth.v $(QUEUE_LEF) $(BANK_VIEW_FILES) flow/fisher_dir/floorplan.tcl \
+	    flow/fisher_dir/pdn.tcl $(TOP_FLOW),$(VTS) $(MACROS_fisher_dir) $(THREADS) $(BANK_VIEWS))
 
 $(TOP)/floorplan.def: $(TOP)/floorplan.inputs
 	$(call run_pnr,fisher_dir,floorplan)
@@ -116,20 +124,6 @@ image-fisher_dir: $(TOP)/final.gds
 power-sources-fisher_dir: $(TOP)/final.def
 	python3 scripts/power_sources.py --def $< --out signoff/fisher_dir_power.toml
 
-# Views and files for the next level, one session a corner
-HANDOFF := $(BUILD)/handoff/fisher_dir
-handoff-fisher_dir: $(TOP)/final.gds
-	@mkdir -p $(HANDOFF)
-	$(call run_pnr,fisher_dir,handoff,FF)
-	$(call run_pnr,fisher_dir,handoff,TT)
-	$(call run_pnr,fisher_dir,handoff,SS)
-	cp $(TOP)/final.gds $(HANDOFF)/fisher_dir.gds
-	cp $(TOP)/final.v $(HANDOFF)/fisher_dir.v
-	cp constraints/fisher_dir_func.sdc constraints/fisher_dir_shift.sdc $(HANDOFF)/
-	@ls $(HANDOFF)
-	@missing=0; for corner in ff tt ss; do test -f $(HANDOFF)/fisher_dir_$$corner.spef \
-	    || { echo "handoff-fisher_dir: no SPEF for $$corner"; missing=1; }; done; test $$missing -eq 0
-
 # Floorplan targets of the placed top
 check-floorplan-fisher_dir: $(TOP)/place.def
 	python3 scripts/check_floorplan.py fisher_dir --def $(TOP)/place.def
@@ -142,10 +136,15 @@ test-check-floorplan-fisher_dir:
 	    --def tests/cases/floorplan_bad_top.def > $(TOP)/check_floorplan_bad.log; \
 	    status=$$?; cat $(TOP)/check_floorplan_bad.log; \
 	    test $$status -eq 1 || { echo "test-check-floorplan-fisher_dir: the check passed a bad floorplan"; exit 1; }
-	@for item in "aspect ratio" "bank orientation" "bank pins on top tracks" "sensor near the centre" \
-	    "sensor halo" "pin sides"; do \
-	    grep -q "^FAIL $$item" $(TOP)/check_floorplan_bad.log \
-	        || { echo "test-check-floorplan-fisher_dir: no failure of '$$item'"; exit 1; }; done
+	@missing=0; for item in "aspect ratio" "bank orientation" "band height" "bank pins on top tracks" \
+	    "spine width" "queues in the spine" "queue pin gap" "queue orientation" "queue pin edges face each other" \
+	    "queue read data toward the band" "queues fixed" "queue pin clearance" "north gap" "bank M7 obstruction" \
+	    "pins off the banks" "rows off the banks" "cells off the banks" "sensor near the centre" "sensor halo" \
+	    "sensor routing keep-out" "region utilization" "spine slices hold cells" "spine stretch without cells" \
+	    "units in their regions" "region groups" "pin sides"; do \
+	    grep -q "^FAIL $$item:" $(TOP)/check_floorplan_bad.log \
+	        || { echo "test-check-floorplan-fisher_dir: no failure of '$$item'"; missing=1; }; done; \
+	    test $$missing -eq 0
 	@echo "test-check-floorplan-fisher_dir: every planted fault was found"
 
 # Constraints of the top at every mode and corner, before routing
