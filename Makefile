@@ -257,7 +257,7 @@ flat-timing: $(addprefix $(FLAT)/,$(addsuffix .summary,$(FLAT_RUNS)))
 
 $(FLAT)/%.summary: FORCE
 	@echo "flat timing: $*"
-	$(call run_pnr_script,$(FLAT)/$*.log,flow/common/flat_timing.tcl,$(call flat_variables,$*))
+	$(call run_pnr_script,$(FLAT)/$*.log,flow/flat/flat_timing.tcl,$(call flat_variables,$*))
 
 # Targets that sign-off does not measure, on both levels' sign-off output
 check-targets:
@@ -281,7 +281,7 @@ signoff:
 
 # Constraints of the top on its synthesized netlist, for CI
 # CI places no bank, so synthesis and the early run take the bank's outline
-# views, whose one budget view stands for every corner.
+# views, with the same port budgets in a view for each corner.
 .PHONY: early-synth-fisher_dir
 OUTLINE := $(BUILD)/ci/outline
 early-synth-fisher_dir: queue-abstract
@@ -289,4 +289,4 @@ early-synth-fisher_dir: queue-abstract
 	tclsh scripts/bank_outline_views.tcl $(OUTLINE)/bank_outline
 	$(MAKE) --no-print-directory BUILD=$(OUTLINE) BANK_VIEWS=$(OUTLINE)/bank_outline synth-fisher_dir
 	signoff run signoff/fisher_dir.toml --early $(OUTLINE)/fisher_dir/synth.v -D bank_views=$(OUTLINE)/bank_outline \
-	    -D bank_typical=ss -D bank_fast=ss --out $(OUTLINE)/signoff-early
+	    --out $(OUTLINE)/signoff-early

@@ -4,7 +4,7 @@
 cd [file dirname [file dirname [file normalize [info script]]]]
 lassign $argv out_dir target_width target_height
 if {$out_dir eq ""} { error "usage: tclsh scripts/bank_outline_views.tcl OUT_DIR \[WIDTH HEIGHT\]" }
-if {$target_width eq ""} { set target_width 133.94 }
+if {$target_width eq ""} { set target_width 122.04 }
 if {$target_height eq ""} { set target_height 91.8 }
 file mkdir $out_dir
 
@@ -120,11 +120,15 @@ puts $lef "END dir_bank"
 puts $lef "END LIBRARY"
 close $lef
 
-# Write the port budgets as Liberty, not a measured bank
-# Setup leaves the input arrival, and clock-to-out is the departure.
+# Write the port budgets as Liberty, not a measured bank, one file a corner
+# Setup leaves the input arrival, and clock-to-out is the departure. The
+# budgets are the same at every corner; each file carries its corner's
+# operating conditions, so that each corner reads a view of its own.
 set setup [expr {$period - $input_arrival}]
-set lib [open $out_dir/dir_bank_ss.lib w]
-puts $lib "library (dir_bank_ss) {"
+foreach {corner voltage temperature} {ss 0.63 100 tt 0.70 25 ff 0.77 0} {
+set condition [format "PVT_%sV_%dC" [string map {. P} [format %.2f $voltage]] $temperature]
+set lib [open $out_dir/dir_bank_$corner.lib w]
+puts $lib "library (dir_bank_$corner) {"
 puts $lib "  delay_model : table_lookup;"
 puts $lib "  time_unit : \"1ps\";"
 puts $lib "  voltage_unit : \"1V\";"
@@ -132,17 +136,17 @@ puts $lib "  current_unit : \"1mA\";"
 puts $lib "  capacitive_load_unit (1,ff);"
 puts $lib "  leakage_power_unit : \"1pW\";"
 puts $lib "  pulling_resistance_unit : \"1kohm\";"
-puts $lib "  voltage_map (VDD, 0.63);"
+puts $lib "  voltage_map (VDD, $voltage);"
 puts $lib "  voltage_map (VSS, 0);"
 puts $lib "  nom_process : 1;"
-puts $lib "  nom_temperature : 100;"
-puts $lib "  nom_voltage : 0.63;"
-puts $lib "  operating_conditions (PVT_0P63V_100C) {"
+puts $lib "  nom_temperature : $temperature;"
+puts $lib "  nom_voltage : $voltage;"
+puts $lib "  operating_conditions ($condition) {"
 puts $lib "    process : 1;"
-puts $lib "    temperature : 100;"
-puts $lib "    voltage : 0.63;"
+puts $lib "    temperature : $temperature;"
+puts $lib "    voltage : $voltage;"
 puts $lib "  }"
-puts $lib "  default_operating_conditions : PVT_0P63V_100C;"
+puts $lib "  default_operating_conditions : $condition;"
 puts $lib "  input_threshold_pct_rise : 50;"
 puts $lib "  input_threshold_pct_fall : 50;"
 puts $lib "  output_threshold_pct_rise : 50;"
@@ -207,4 +211,6 @@ foreach port $ports {
 puts $lib "  }"
 puts $lib "}"
 close $lib
-puts "wrote $out_dir/dir_bank.lef and $out_dir/dir_bank_ss.lib"
+}
+puts "wrote $out_dir/dir_bank.lef and the budget views dir_bank_ss.lib, dir_bank_tt.lib and dir_bank_ff.lib"
+

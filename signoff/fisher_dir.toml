@@ -4,7 +4,8 @@ design = "design.json"
 patience = 3
 
 # Bank views: the routed bank's by default. CI's early run, which places no
-# bank, gives its outline views (one budget view for every corner) by -D.
+# bank, gives its outline views (the same budgets in a view for each corner)
+# by -D.
 [vars]
 bank_views = "build/dir_bank/views"
 bank_typical = "tt"
