@@ -1,21 +1,27 @@
 name,figure,value
 dir_bank,bench_acks_per_kcycle,1000
+dir_bank,bench_apb_back_to_back_transfers,153
+dir_bank,bench_apb_max_wait_states,23
 dir_bank,bench_completion_wait_cycles,8
+dir_bank,bench_fill_egress_stall_cycles,3846
+dir_bank,bench_fill_peak_egress_messages,129
+dir_bank,bench_fill_peak_request_queue,128
+dir_bank,bench_fill_peak_transactions,32
 dir_bank,bench_max_latency_cycles,9
 dir_bank,bench_passthrough_cycles,2
 dir_bank,bench_requests_per_kcycle,1000
-dir_bank,cell_area_um2,1257.82
-dir_bank,core_area_um2,11811
-dir_bank,die_area_um2,12296.1
+dir_bank,cell_area_um2,1248.88
+dir_bank,core_area_um2,10746
+dir_bank,die_area_um2,11203.3
 dir_bank,excepted_endpoints,0
 dir_bank,exceptions,2
-dir_bank,hold_slack_ns,0.012076
+dir_bank,hold_slack_ns,0.010023
 dir_bank,period_ns,1.25
-dir_bank,power_mw,64.1997
-dir_bank,setup_slack_ns,0.079644
+dir_bank,power_mw,64.1659
+dir_bank,setup_slack_ns,0.072981
 dir_bank,synth_cells,6803
 dir_bank,timed_endpoints,5376
-dir_bank,wire_length_um,120964
+dir_bank,wire_length_um,109370
 fisher_dir,bench_acks_per_kcycle,1000
 fisher_dir,bench_completion_wait_cycles,8
 fisher_dir,bench_max_latency_cycles,9

@@ -23,6 +23,63 @@ foreach inst [$block_db getInsts] {
     $pin disconnect
 }
 
+# Put the port registers on a branch of their own
+# The top balances its port registers to the mean arrival at the bank's
+# port registers. On leaves shared with the rest of the bank they spread
+# over 30 ps at SS; one buffer at their centre, whose branch the tree
+# builder balances against the rest, keeps them together.
+proc port_registers {net input_side} {
+    set registers {}
+    set seen {}
+    set pending [list $net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {$inst in $seen || $input_side != [$iterm isInputSignal]} continue
+            lappend seen $inst
+            if {[[$inst getMaster] findMTerm CLK] ne "NULL"} {
+                lappend registers $inst
+                continue
+            }
+            foreach next [$inst getITerms] {
+                if {[$next isInputSignal] == $input_side || [$next getNet] eq "NULL"} continue
+                if {[[$next getMTerm] getSigType] in {POWER GROUND}} continue
+                lappend pending [$next getNet]
+            }
+        }
+    }
+    return $registers
+}
+set clock_net [[$block_db findBTerm clk] getNet]
+set port_flops {}
+foreach bterm [$block_db getBTerms] {
+    set port [$bterm getName]
+    if {$port eq "clk" || [string match scan_* $port] || [$bterm getSigType] ne "SIGNAL"} continue
+    foreach register [port_registers [$bterm getNet] [expr {[$bterm getIoType] eq "INPUT"}]] {
+        if {$register ni $port_flops && [[$register findITerm CLK] getNet] eq $clock_net} { lappend port_flops $register }
+    }
+}
+set sum_x 0
+set sum_y 0
+foreach register $port_flops {
+    lassign [$register getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+}
+set port_buffer [odb::dbInst_create $block_db [[ord::get_db] findMaster $port_clock_buffer] clkbuf_ports]
+set port_net [odb::dbNet_create $block_db clknet_ports]
+$port_net setSigType CLOCK
+[$port_buffer findITerm A] connect $clock_net
+[$port_buffer findITerm Y] connect $port_net
+foreach register $port_flops {
+    [$register findITerm CLK] connect $port_net
+}
+$port_buffer setLocation [expr {$sum_x / [llength $port_flops]}] [expr {$sum_y / [llength $port_flops]}]
+$port_buffer setPlacementStatus PLACED
+detailed_placement
+puts "clock: [llength $port_flops] port registers on a branch of their own"
+
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -max_skew $clock_max_skew
 
 # Tell whether a tree buffer is fed from the clock port without a gate

@@ -52,5 +52,6 @@ set scan_column_width 10.0
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_max_skew 25
+set port_clock_buffer BUFx4_ASAP7_75t_L
 set clock_wire_layer M5
 set hold_margin 10
