@@ -229,6 +229,55 @@ protocol models.
      - ``test=reset_apb`` (``presetn`` while ``MAINT`` waits for the sweep);
        the register block's unit test.
 
+Floorplan revision
+------------------
+
+After the first full pass the top was redrawn as a cross (a spine between the
+south banks holding the queue SRAMs and the south pins, and no top signal
+over a bank). One reading of the revised plan gave three cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F1
+     - Freeing M7 over the banks changes no strap, so the drop stays at 2.7
+       to 3.8%; most of it lies in M8 (1.6 um every 10 um).
+     - high
+     - The top grid is worked out from one bump cell: M8 2 um every 6 um per
+       rail, M7 over the banks every 0.96 um in turn, three 2 um M9 straps per
+       bump column, and bank supply pins where the M7 straps cross.
+     - Drop per layer from the sign-off voltage files (``scripts/ir_layers.py``
+       on top-signoff-3 and top-signoff-4); ``signoff ir`` on the routed top
+       (top-signoff-4). The sign-off's ir check needs extracted parasitics,
+       so it cannot run on the placed top; the resistor model
+       (``scripts/bump_cell.py``) stood in before routing.
+   * - F2
+     - A 20 um spine leaves 3.3 um between the facing queue SRAMs, with no
+       row inside the halos and too few tracks for the wires that climb to
+       the band.
+     - medium
+     - Banks of 122.04 um and a spine of 33.912 um, 16.64 um between the pin
+       edges; SRAMs turned with their read data toward the band.
+     - Global and detailed route of the cross (top-floorplan-2, variant 17:
+       1 congested gcell, no router marker; top-route-2); the floorplan check
+       holds the gap at 14 um or more.
+   * - F3
+     - The spine's north half holds only the APB block, a plain channel
+       about 30 um wide in all but name.
+     - medium
+     - The north banks stand 10.968 um apart with the spare width at their
+       outer sides, and the APB slave stands in the gap.
+     - Floorplan check (``north gap`` within 12 um, ``region utilization``
+       per region). The same check finds the spine's lower half, which the
+       SRAM pair sets at 33.9 um, without cells over stretches up to 34 um
+       (``spine stretch without cells``), a listed miss.
+
 Not adopted: a second egress queue written alternately (the slice has one
 128x64 egress queue), and queue SRAMs turned R90 (their pins would need a
-trial route; they stand upright away from the centre instead).
+trial route; they stand upright in the spine instead).

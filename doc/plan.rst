@@ -228,65 +228,119 @@ transaction keep u small.
 Floorplan
 ---------
 
-The slice is a 1.2:1 rectangle with the banks in a 2 x 2 array. The banks are
-mirrored so that each bank's pin edge faces a central horizontal band and its
-logic corner faces the slice's centre: south-west R0, south-east MY, north-west
-MX, north-east R180. A plain channel of 10 um separates west and east banks.
+The slice is a 1.2:1 rectangle, 277.992 x 231.660 um (64,400 um2 against the
+64,600 um2 outline that 52% counted flat of the placed areas allows), with the
+banks in a 2 x 2 array. The banks are mirrored so that each bank's pin edge
+faces a central horizontal band and its logic corner faces the slice's
+centre: south-west R0, south-east MY, north-west MX, north-east R180. The top
+is a cross: the band across the width, a spine between the south banks, and a
+narrow gap between the north banks. No top cell stands over a bank, and M7 is
+obstructed over every bank, so no top signal crosses one.
 
-The band holds every top cell and macro. Two banks and the channel span the
-slice, so the bank width and the 52% counted flat fix the band together. With
-the placed areas (7,158 um2 per bank and 4,809 um2 of top) the slice is
-277.992 x 231.660 um, each bank 133.944 x 91.8 um, and the band 48.1 um
-high. The plan's first estimate was 58 um. Global routes of the same netlist
-at 57.5 um (140 um banks) and at 48.1 um overflowed on 6 and 1 edges, so the
-narrower band was taken (run top-floorplan-1). Detailed routing then showed
-the cost: the router cannot reach the queue SRAMs' pins in the 48.1 um band
-without landing on their supply rails (run top-route-1), so a wider band,
-with banks of about 140 um at a lower own utilization, is the next step.
+The spine's width is set by the queue SRAMs, which stand in it as a facing
+pair (8.36 x 33.6 um each). The request queue stands west (R180) and the
+egress queue east (MX), each with its back to a bank and its pin edge facing
+the other, so that their read-data pins come nearest the band. Between the pin
+edges there must be room for placement rows inside the macro halos and for
+the wires that climb from the south pins and the SRAMs to the band, at least
+about 210 (144 egress queue pins, 65 request bits), and 16.64 um give 462 M3
+and 346 M5 tracks. A gap of 14 um or more is kept, so a bank may be at most
+about 124.5 um wide.
 
-The 576-bit bus runs along the band on M2, M4 and M6 (M7 is vertical, and the
-banks block M1 to M6), beside the wires from about 760 bank pins. A 48 um
-band gives about 1,330 M2, 1,000 M4 and 750 M6 tracks, so the bus takes
-about a quarter of them. The first pass-through stage stands at the entry
-edge and the second at the exit edge, and the west and east pins use M4 and
-M6 within the band.
+The bank's own arrangement needs 119.5 um of core: two pairs of ways (2 x
+16.72 um around a 14 um channel, 2.16 um between the pairs), the 14 um inner
+channel and the 8.36 um LRU SRAM, with 1.08 um margins. Its width is 0.048n +
+0.024 um, so that the mirrored copies keep their pins on the top's M5 tracks,
+and 122.040 um (n = 2,542) is the nearest value above the need. Two banks and
+the spine make the slice's width, so the spine is 33.912 um, the odd number
+of half M5 pitches nearest 33.9 um that keeps the east copies on the M5 and
+site grids. The height is the width over 1.2 in whole rows, and the band
+takes what two 91.8 um bank rows leave of the 231.66 um, 48.06 um.
 
-The sensor and its 4 um halo stand at the centre of the band, over the
-channel between the banks, with the sensor's pins facing north to the flops
-that serve them. The queue SRAMs stand upright 112 um out from the centre,
-with ingress and egress between them and the south pins. The APB block is on
-the band's north side. South and north pins are on M7 near the centre and
-reach the band over the banks on M7.
+The north banks stand 10.968 um apart, centred over the spine, with the spare
+width (11.472 um) at their outer sides, so the gap between them is a plain
+channel within the 12 um allowed. It holds the APB slave with its
+synchronizers under the APB pins at its head. Holding more top logic there,
+or standing the north banks over the south ones and filling the north half of
+a 33.9 um spine, was tried and routed worse (run top-floorplan-2).
 
-Inside a bank the ways stand in two rows at the outer corner, in facing pairs
-(MY, channel, R0). Each channel of at least 14 um takes four ways' pins and
-holds their correction and match logic. The LRU SRAM, the update logic and the
-pins occupy the inner corner. Bank pins are on M5 only, and the bank's width
-is 0.048n + 0.024 um, so that the mirrored copies keep their pins on the top's
-M5 tracks.
+The spine holds, from the foot up, the south port registers (10.8 um), the
+ingress cells, the queue SRAMs 10.8 um below the band, and the wires that
+climb to the band. The south pins (requests, acknowledgments, egress,
+credits, clock, reset and scan) stand at the spine's foot on every second M5
+and M7 track, so the mesh traffic enters and leaves without crossing a bank.
+Bank pins stand on the band edge, starting 14 um from the pin corner.
 
-The utilization target of 52% binds the slice counted flat: cells and SRAMs of
-both levels over the slice's core. Each level's own placed utilization is
-stated beside it and checked in CI. The outline is recomputed from the
-synthesized areas, and the derivation with its figures is kept in the run
-records.
+The band keeps the pass-through stages at its ends (the first stage at the
+entry edge and the second at the exit edge, with the west and east pins on M4
+and M6), the wires from about 760 bank pins, steering, the transaction table,
+the result buffer, the egress stage's mask expansion and the sensor. The
+576-bit bus runs along the band on M2, M4 and M6, and a 48 um band gives
+about 1,330 M2, 1,000 M4 and 750 M6 tracks, so the bus takes about a quarter
+of them. The sensor and its 4 um halo stand 12 um east of the centre, with
+its pins facing north to the flops that serve them, so that the wires leaving
+the north gap turn into the band over free rows. Cells within 8 um of its
+halo are held to 30%.
+
+The utilization target of 52% binds the slice counted flat: cells and SRAMs
+of both levels over the slice's core. The bank places 64.6% of its own core
+(6,943 um2 of cells and SRAMs in 119.9 x 89.6 um). The floorplan check
+reports the utilization of each region of the top: the band carries nearly
+all of the top's cells, the spine's lower half only its port registers and
+ingress, and the north gap the APB slave.
 
 Power grid and IR drop
 ----------------------
 
-Banks route on M1 to M6 and carry VDD and VSS on M6 straps. The top routes
-signals on M1 to M7 and carries its grid on M8 and M9. M7 straps at 10 um
-pitch or less over the banks join the bank straps, and the band has its own
-M2 rails and M5 straps up to M7, which also reach the queue SRAMs' M4 pins.
-The top is fed from package bumps, with VDD and VSS on 40 um grids per rail
-offset by 20 um, each bump a 10 um square of feed points on the M9 straps, and
-the sensor sits beside a VDD and VSS pair.
+Banks route on M1 to M6 and carry VDD and VSS on M6 straps (0.544 um every
+5.4 um). The top routes signals on M1 to M7 and carries its grid on M7, M8
+and M9. The band and the spine have their own M2 rails, M5 and M6 straps, and
+M7 straps every 10 um per rail, and the queue SRAMs have their own M5 and M7
+straps over them. The top is fed from package bumps, VDD and VSS on 40 um
+grids per rail offset by 20 um, each bump a 10 um square of feed points on
+the M9 straps, and the sensor sits beside a VDD and VSS pair.
 
 The 2.5% drop allowed per rail is shared between the levels, because their
 drops add: 0.5% inside a bank (fed at the M7 crossings) and 2.0% at the top.
 The sensor's supply pins are held to 1% by the project's own script, from the
 sign-off voltage files. The IR analysis uses 5 mW per 256x64, 3 mW per 256x32
 and 4 mW per 128x64 macro, and 1.5 mW for the sensor.
+
+The top grid is worked out from one 40 x 40 um bump cell, with the sign-off's
+0.401 ohm a square on M7, M8 and M9. The first grid (M7 0.544 um every 10 um
+per rail, M8 1.6 um every 10 um per rail, M9 under the bumps) dropped 3.76%
+at the banks (top-signoff-3), and most of it, 12.7 of 23.7 mV on the worst
+VDD path, lay in M8 (``scripts/ir_layers.py``). The layers are now chosen
+together:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Straps
+     - Bound
+   * - M9
+     - three 2 um straps 4.1 um apart under each bump column
+     - M9.W.5 allows 2 um at most, and the grid generator drops closer straps
+   * - M8
+     - 2 um every 6 um per rail, 1 um between rails
+     - the LEF's largest width, and M8.S.8 for long wide edges
+   * - M7 over the banks
+     - 0.544 um, VDD and VSS in turn every 0.96 um, VDD on each bank's
+       centre line
+     - the widest M7; no top signal runs there
+   * - M7 in the band and the spine
+     - 0.544 um every 10 um per rail
+     - leaves M7 tracks to the signals
+
+The bank's abstract gives its VDD and VSS pins where the top's M7 straps
+cross its M6 straps. The pattern is symmetric about the bank's centre line,
+so every orientation of a copy meets the same pins. The via cut pitches are
+0.078 um on V6 and V7 and 0.114 um on V8. The resistor model of the bump cell
+and the die (``scripts/bump_cell.py``), calibrated on top-signoff-3, put the
+worst drop of this grid at about 1.8% with each bank's current drawn at its
+centre line. The sign-off's own figure on the routed top is given in the
+README with its run.
 
 Clock trees and test
 --------------------
