@@ -662,14 +662,18 @@ def check_regions(report, layout, settings):
     # Every member of the north gap and spine groups stands inside its region
     boxes_by_region, members_by_region = regions(layout)
     outside, figures = [], []
+    # The spine may be split into stacked regions (its foot and the rest)
     for region, name in (("north gap", "north_gap"), ("spine", "spine")):
-        rects = boxes_by_region.get(name, [])
-        members = members_by_region.get(name, [])
+        names = [key for key in boxes_by_region if key == name or key.startswith(name + "_")]
+        rects = [rect for key in names for rect in boxes_by_region[key]]
+        members = [member for key in names for member in members_by_region.get(key, [])]
         if not rects or not members:
             outside.append(f"no {name} region with members")
             continue
-        if uncovered_area(plan[region], rects) > 0.001 or any(not covers(plan[region], rect) for rect in rects):
-            outside.append(f"{name} region is not the {region}")
+        # A region may cover part of its area only, so that clock and repair
+        # buffers find rows beside it; it must not reach outside it.
+        if any(not covers(plan[region], rect) for rect in rects):
+            outside.append(f"{name} region reaches outside the {region}")
         strays = [member for member in members
                   if member not in boxes or all(not covers(rect, boxes[member]) for rect in rects)]
         figures.append(f"{len(members) - len(strays)} of {len(members)} {name} members inside")

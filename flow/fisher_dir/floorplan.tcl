@@ -417,7 +417,7 @@ proc in_group {inst} {
 proc module_cells {prefixes} {
     set members {}
     foreach inst [$::block_db getInsts] {
-        if {[in_group $inst]} continue
+        if {[in_group $inst] || [[$inst getMaster] isBlock]} continue
         set name [$inst getName]
         foreach prefix $prefixes {
             if {[string match $prefix.* $name] || [string match "$prefix\\\[*" $name]} { lappend members $inst }
@@ -446,9 +446,14 @@ set spine_members [lmap inst [module_cells $spine_modules] {
     set inst
 }]
 set foot_top $spine_foot_height
-foreach {name members box} [list north_gap $north_members [list $gap_left $band_top $gap_right $die_height] \
+# Each region covers only the rows that its units need, because no clock
+# or repair buffer is placed inside a region; a region over the whole spine
+# left the foot's leaf buffers at the band, 85 um from their flops.
+foreach {name members box} [list north_gap $north_members [list $gap_left [expr {$die_height - $north_gap_height}] \
+        $gap_right $die_height] \
         spine_foot $foot_members [list $spine_left 0 $spine_right $foot_top] \
-        spine $spine_members [list $spine_left $foot_top $spine_right $band_bottom]] {
+        spine $spine_members [list [expr {$west_edge + $queue_pin_clearance}] $queue_y \
+            [expr {$east_edge - $queue_pin_clearance}] [expr {$queue_y + $queue_height}]]] {
     set region [odb::dbRegion_create $block_db $name]
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region {*}[lmap value $box { dbu $value }]
@@ -514,7 +519,8 @@ place_edge_pins [dict get $sides south] 0.2 $spine_left $spine_right
 place_edge_pins [dict get $sides north] [expr {$die_height - 0.2}] $gap_left $gap_right
 
 # Spread the pass-through pins over the band height on M4 and M6
-set band_range [format %.3f-%.3f $band_bottom $band_top]
+# They keep 1 um from the band's edges, so that no pin touches a bank.
+set band_range [format %.3f-%.3f [expr {$band_bottom + 1.0}] [expr {$band_top - 1.0}]]
 set_io_pin_constraint -pin_names [dict get $sides west] -region left:$band_range
 set_io_pin_constraint -pin_names [dict get $sides east] -region right:$band_range
 place_pins -hor_layers $side_pin_layers -ver_layers [lindex $spine_pin_layers end] -min_distance 2 -min_distance_in_tracks

@@ -96,8 +96,17 @@ stitch_domain [dict get $domains pclk] [list $apb_scan_chain] $scan_column_width
 global_placement -timing_driven -routability_driven -density $place_density
 
 # Buffer the ports and repair slew, load and fanout
+# The port buffers are kept from later repair, which otherwise folds some of
+# them into the logic behind the port.
 estimate_parasitics -placement
 buffer_ports
+foreach port [get_ports -filter "direction != inout"] {
+    set name [get_full_name $port]
+    if {$name in {clk pclk}} continue
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]] {
+        set_dont_touch [get_cells -of_objects $pin]
+    }
+}
 repair_design
 
 # Legalize, then repair setup on placed wires

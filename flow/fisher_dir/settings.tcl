@@ -21,12 +21,14 @@ set row_height 0.270
 
 # Spine and north gap
 # The north banks stand apart by the gap, centred over the spine, with the
-# spare width at their outer sides. Registers of these units are held in
-# the gap and the spine.
+# spare width at their outer sides. The APB slave is held at the gap's head,
+# ingress between the queue SRAMs and the south port registers at the
+# spine's foot.
 set north_bank_gap 11.0
 set north_gap_modules {u_regs.u_apb_slave u_regs.u_irq_sync u_reset_apb}
 set spine_modules {u_ingress}
 set spine_foot_height 10.8
+set north_gap_height 20.0
 set bank_blocked_layers {M7}
 
 # Sensor
