@@ -263,21 +263,32 @@ $(FLAT)/%.summary: FORCE
 check-targets:
 	python3 scripts/check_targets.py --top $(FLAT_TOP) --bank $(FLAT_BANK) --flat $(FLAT)
 
-# Every level from its RTL to GDS, signed off, then the project's own checks
-# and the hand-off views
+# Every level from its RTL to GDS, signed off, then the project's own checks,
+# the hand-off views and the integration tables
+# Every step runs even when one before it fails, and the target fails at the
+# end if any did.
 # The top's sign-off reads the bank's run through its [[macro]] report.
 .PHONY: signoff handoff
 signoff:
-	$(MAKE) --no-print-directory signoff-dir_bank
-	$(MAKE) --no-print-directory final-fisher_dir
-	signoff run signoff/fisher_dir.toml --out $(BUILD)/top/signoff-top -j $(THREADS)
-	$(MAKE) --no-print-directory flat-timing check-targets FLAT_TOP=$(BUILD)/top/signoff-top FLAT_BANK=$(BUILD)/flow/signoff-bank
-	python3 scripts/xcheck.py dir_bank --netlist $(BANK)/final.v
-	python3 scripts/scan_shift_check.py --top dir_bank --netlist $(BANK)/final.v --report dir_bank=$(BANK)/place.log --out $(BUILD)/xcheck/scan_dir_bank
-	python3 scripts/xcheck.py fisher_dir --netlist $(TOP)/final.v --netlist $(BANK)/final.v
-	python3 scripts/scan_shift_check.py --top fisher_dir --netlist $(TOP)/final.v --netlist $(BANK)/final.v \
-	    --report fisher_dir=$(TOP)/place.log --report dir_bank=$(BANK)/place.log --out $(BUILD)/xcheck/scan_fisher_dir
-	$(MAKE) --no-print-directory handoff
+	@failed=""; \
+	run() { echo "signoff: $$*"; "$$@" || failed="$$failed\n  $$*"; }; \
+	run $(MAKE) --no-print-directory signoff-dir_bank; \
+	run $(MAKE) --no-print-directory final-fisher_dir; \
+	run signoff run signoff/fisher_dir.toml --out $(BUILD)/top/signoff-top -j $(THREADS); \
+	run $(MAKE) --no-print-directory flat-timing FLAT_TOP=$(BUILD)/top/signoff-top FLAT_BANK=$(BUILD)/flow/signoff-bank; \
+	run $(MAKE) --no-print-directory check-targets FLAT_TOP=$(BUILD)/top/signoff-top FLAT_BANK=$(BUILD)/flow/signoff-bank; \
+	run python3 scripts/check_floorplan.py dir_bank --def $(BANK)/place.def; \
+	run python3 scripts/check_floorplan.py fisher_dir --def $(TOP)/place.def; \
+	run python3 scripts/xcheck.py dir_bank --netlist $(BANK)/final.v; \
+	run python3 scripts/scan_shift_check.py --top dir_bank --netlist $(BANK)/final.v --report dir_bank=$(BANK)/place.log \
+	    --out $(BUILD)/xcheck/scan_dir_bank; \
+	run python3 scripts/xcheck.py fisher_dir --netlist $(TOP)/final.v --netlist $(BANK)/final.v; \
+	run python3 scripts/scan_shift_check.py --top fisher_dir --netlist $(TOP)/final.v --netlist $(BANK)/final.v \
+	    --report fisher_dir=$(TOP)/place.log --report dir_bank=$(BANK)/place.log --out $(BUILD)/xcheck/scan_fisher_dir; \
+	run $(MAKE) --no-print-directory handoff; \
+	run $(MAKE) --no-print-directory integration-tables TABLES_TOP=$(BUILD)/top/signoff-top \
+	    TABLES_BANK=$(BUILD)/flow/signoff-bank TABLES_FLAT=$(FLAT); \
+	if [ -n "$$failed" ]; then printf "signoff: failed:$$failed\n"; exit 1; fi; echo "signoff: every step passed"
 
 # Constraints of the top on its synthesized netlist, for CI
 # CI places no bank, so synthesis and the early run take the bank's outline
