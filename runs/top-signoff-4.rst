@@ -45,10 +45,11 @@ nothing failed any more.
 
 The drop fell by three quarters, and the worst points moved from the banks
 to the queue SRAMs. The per-layer script (``scripts/ir_layers.py``) stops on
-this run: 806 VDD segments on M6 lie on no shape that it reads, since the
-bank's abstract now gives its supply pins only where the top's M7 straps
-cross, and the script takes the bank's straps from the abstract. The drop by
-layer of the cross is therefore not given here.
+this run: 806 of the solver's VDD cut segments (506 on V7, 300 on V8) lie at
+no via site that it reads from the DEF, 0.35% against the 0.1% it allows, so
+the drop by layer of the cross is not given here. It now also takes the
+bank's M6 straps from the bank's DEF (``--block-def``), since the bank's
+abstract gives its supply pins only where the top's M7 straps cross.
 
 Causes and fixes
 ----------------

@@ -165,6 +165,36 @@ def read_macro_pins(paths):
     return macros
 
 
+def read_block_straps(path, nets, layer="M6"):
+    """The supply straps of a block on one layer, as pin rectangles in its own coordinates."""
+    text = need(Path(path)).read_text()
+    units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+    if not units or "SPECIALNETS" not in text:
+        raise InputError(f"{path}: no UNITS or SPECIALNETS")
+    scale = float(units.group(1))
+    special = text[text.index("SPECIALNETS"):text.index("END SPECIALNETS")]
+    straps = {}
+    for block in re.split(r"\n\s*- ", special)[1:]:
+        net = block.split()[0]
+        if net not in nets:
+            continue
+        for width, x1, y1, x2, y2 in re.findall(
+                rf"{layer} (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\*|-?\d+) (\*|-?\d+) \)", block):
+            half = int(width) / scale / 2
+            x2 = x1 if x2 == "*" else x2
+            y2 = y1 if y2 == "*" else y2
+            xs = sorted((int(x1) / scale, int(x2) / scale))
+            ys = sorted((int(y1) / scale, int(y2) / scale))
+            if ys[0] == ys[1]:
+                straps.setdefault(net, []).append((layer, xs[0], ys[0] - half, xs[1], ys[1] + half))
+            else:
+                straps.setdefault(net, []).append((layer, xs[0] - half, ys[0], xs[1] + half, ys[1]))
+    for net in nets:
+        if not straps.get(net):
+            raise InputError(f"{path}: no {layer} strap of {net}")
+    return straps
+
+
 def place_rect(rect, origin, size, orient):
     x0, y0, x1, y1 = rect
     width, height = size
@@ -318,6 +348,7 @@ def build_network(net, segments, resistance, wires, placed_vias, via_defs, macro
     # Sort the segments into wires and cuts, and find the via of each cut
     wire_edges, cut_edges = [], []
     unresolved = 0
+    misses = {}
     for layer0, x0, y0, layer1, x1, y1, current in segments:
         if layer0 == layer1 and layer0 in shapes:
             holders = [box for box in shapes[layer0].at(x0, y0) if box.holds(x1, y1)]
@@ -325,6 +356,7 @@ def build_network(net, segments, resistance, wires, placed_vias, via_defs, macro
                 holders = shapes[layer0].at((x0 + x1) / 2, (y0 + y1) / 2)
             if not holders:
                 unresolved += 1
+                misses[layer0] = misses.get(layer0, 0) + 1
                 continue
             # Take the longer leg as the length, across the shape's extent at right angles to it, as the
             # solver does: a step across a strap then costs next to nothing.
@@ -339,10 +371,12 @@ def build_network(net, segments, resistance, wires, placed_vias, via_defs, macro
             sites = [box for box in cut_sites[cut].at(x0, y0, 0.1) if box.holds(x1, y1, 0.5)]
             if not sites:
                 unresolved += 1
+                misses[cut] = misses.get(cut, 0) + 1
                 continue
             cut_edges.append((key(layer0, x0, y0), key(layer1, x1, y1), current,
                               (sites[0], resistance[cut]), cut))
-    say(f"{net}: {len(wire_edges)} wire and {len(cut_edges)} cut segments on M6 to M9, {unresolved} without a shape")
+    say(f"{net}: {len(wire_edges)} wire and {len(cut_edges)} cut segments on M6 to M9, {unresolved} without a shape"
+        + "".join(f", {count} on {name}" for name, count in sorted(misses.items())))
     if unresolved > 0.001 * (len(wire_edges) + len(cut_edges)):
         raise InputError(f"{net}: {unresolved} segments lie on no shape of the DEF or the macro abstracts")
     return wire_edges, cut_edges
@@ -715,6 +749,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF of the level")
     parser.add_argument("--nets", nargs="+", default=["VDD", "VSS"])
     parser.add_argument("--block", default="dir_bank", help="hardened block whose M6 pins end the path")
+    parser.add_argument("--block-def", help="routed DEF of that block; its M6 straps join its supply pins, where "
+                        "its abstract gives the pins only where the top's straps cross")
     parser.add_argument("--json", help="also write the figures to this file")
     args = parser.parse_args()
 
@@ -728,6 +764,11 @@ def main():
         say(f"read {len(macros)} macro abstracts from {run}/macros")
         if args.block not in macros:
             raise InputError(f"no abstract of {args.block} among the run's macros")
+        if args.block_def:
+            straps = read_block_straps(args.block_def, args.nets)
+            for net, rects in straps.items():
+                macros[args.block][1].setdefault(net, []).extend(rects)
+            say(f"read {sum(len(rects) for rects in straps.values())} M6 straps of {args.block} from {args.block_def}")
         wires, placed_vias, via_defs, components, units = read_def(args.def_file, args.nets)
         say(f"read {args.def_file}: {len(components)} placed instances, {len(via_defs)} via definitions")
         if not any(master == args.block for _, master, _, _ in components):
