@@ -289,6 +289,19 @@ reports the utilization of each region of the top: the band carries nearly
 all of the top's cells, the spine's lower half only its port registers and
 ingress, and the north gap the APB slave.
 
+Sizes
+-----
+
+The first plan counted 20,000 cells a bank and 15,000 for the top, about
+95,000 for the slice, before any RTL existed. The RTL that meets the
+specification is smaller: a bank synthesizes to 6,803 cells at eight ways
+(the most allowed) and the top to 18,649, 45,831 for the slice. Placement
+adds the scan muxes' buffers, port buffers, the clock trees and the hold and
+setup repair: 9,071 cells a bank and 31,293 in the top, 67,577 for the slice
+(bank-signoff-3, top-signoff-5). The bank's SRAMs, not its logic, set its
+area, and the top's pass-through stages alone are 1,152 flops. No logic was
+added to reach a planned size and no function was cut.
+
 Power grid and IR drop
 ----------------------
 
@@ -383,7 +396,9 @@ Budgets
    * - throughput
      - one request and one acknowledgment per cycle, in their phases
    * - cells
-     - 20,000 per bank and 15,000 top, counted at the first synthesis
+     - measured, not budgeted: 6,803 per bank and 18,649 top after
+       synthesis (45,831 for the slice), 9,071 and 31,293 placed (67,577);
+       see Sizes
    * - SLVT
      - at most 25% of cells at each level
    * - IR

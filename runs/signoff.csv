@@ -23,20 +23,26 @@ dir_bank,synth_cells,6803
 dir_bank,timed_endpoints,5376
 dir_bank,wire_length_um,109370
 fisher_dir,bench_acks_per_kcycle,1000
+fisher_dir,bench_apb_back_to_back_transfers,153
+fisher_dir,bench_apb_max_wait_states,23
 fisher_dir,bench_completion_wait_cycles,8
+fisher_dir,bench_fill_egress_stall_cycles,3846
+fisher_dir,bench_fill_peak_egress_messages,129
+fisher_dir,bench_fill_peak_request_queue,128
+fisher_dir,bench_fill_peak_transactions,32
 fisher_dir,bench_max_latency_cycles,9
 fisher_dir,bench_passthrough_cycles,2
 fisher_dir,bench_requests_per_kcycle,1000
-fisher_dir,cell_area_um2,4864.3
-fisher_dir,core_area_um2,13360.3
+fisher_dir,cell_area_um2,5003.64
+fisher_dir,core_area_um2,64399.6
 fisher_dir,die_area_um2,64399.6
 fisher_dir,excepted_endpoints,518
 fisher_dir,exceptions,17
-fisher_dir,hold_slack_ns,0.00952
+fisher_dir,hold_slack_ns,0.010086
 fisher_dir,max_delays_ns,11.25
 fisher_dir,period_ns,1.25
-fisher_dir,power_mw,285.786
-fisher_dir,setup_slack_ns,0.135539
-fisher_dir,synth_cells,18321
+fisher_dir,power_mw,286.083
+fisher_dir,setup_slack_ns,0.096831
+fisher_dir,synth_cells,18649
 fisher_dir,timed_endpoints,37288
-fisher_dir,wire_length_um,487386
+fisher_dir,wire_length_um,491845
