@@ -269,6 +269,7 @@ check-targets:
 # end if any did.
 # The top's sign-off reads the bank's run through its [[macro]] report.
 .PHONY: signoff handoff
+SIGNOFF_RUN ?= signoff
 signoff:
 	@failed=""; \
 	run() { echo "signoff: $$*"; "$$@" || failed="$$failed\n  $$*"; }; \
@@ -287,7 +288,8 @@ signoff:
 	    --report fisher_dir=$(TOP)/place.log --report dir_bank=$(BANK)/place.log --out $(BUILD)/xcheck/scan_fisher_dir; \
 	run $(MAKE) --no-print-directory handoff; \
 	run $(MAKE) --no-print-directory integration-tables TABLES_TOP=$(BUILD)/top/signoff-top \
-	    TABLES_BANK=$(BUILD)/flow/signoff-bank TABLES_FLAT=$(FLAT); \
+	    TABLES_BANK=$(BUILD)/flow/signoff-bank TABLES_FLAT=$(FLAT) TABLES_TOP_RUN=$(SIGNOFF_RUN) \
+	    TABLES_BANK_RUN=$(SIGNOFF_RUN) TABLES_FLAT_RUN=$(SIGNOFF_RUN); \
 	if [ -n "$$failed" ]; then printf "signoff: failed:$$failed\n"; exit 1; fi; echo "signoff: every step passed"
 
 # Constraints of the top on its synthesized netlist, for CI

@@ -361,8 +361,11 @@ Clock trees and test
 Each level builds its own tree. The bank's insertion delay comes with its
 timing views, and the top balances its registers, queue SRAMs, sensor and bank
 clock pins so that registers on both sides of a bank port see the same
-arrival. Flat timing with extracted parasitics confirms it in all four
-placements.
+arrival. Inside the bank the 180 registers behind its ports hang on a branch
+of their own from one buffer at their centre, so that their arrivals stay
+within about 13 ps of their mean at SS, and the top balances its own port
+registers to that mean. Flat timing with extracted parasitics confirms it in
+all four placements against the project's bound of 30 ps.
 
 Register groups with an enable use the clock gate wrapper with ``scan_en`` as
 its test enable. Scan uses mux-D flops, swapped in after the floorplan and

@@ -253,3 +253,69 @@ named in the first column.
      - 973 markers
      - 5,726
      - 29,986
+   * - `bank-signoff-3 <bank-signoff-3.rst>`_
+     - 2026-12-20
+     - 1237ebb
+     - ``dir_bank`` sign-off, 122.04 um wide, SIGNOFF PASS
+     - +73.0
+     - 0
+     - +10.0 (FF)
+     - 0 gcells
+     - 0 markers
+     - 7,218
+     - 9,080
+   * - `top-floorplan-2 <top-floorplan-2.rst>`_
+     - 2026-12-20
+     - uncommitted (variants 1 to 18)
+     - ``fisher_dir`` placement and global route of the cross, variant 17
+     - +107.0
+     - 0
+     - +25.0 (SS)
+     - 0 gcells
+     - 0 markers (routing stage)
+     - not recorded
+     - not recorded
+   * - `top-route-2 <top-route-2.rst>`_
+     - 2026-12-20
+     - 3e58ed8
+     - ``fisher_dir`` detailed route and GDS of the cross
+     - +102.2 (flow)
+     - 0
+     - +10.0 (FF, flow)
+     - 1 gcell
+     - 0 markers
+     - 5,817
+     - 31,296
+   * - `top-signoff-4 <top-signoff-4.rst>`_
+     - 2026-12-20
+     - 3fad6e9
+     - ``fisher_dir`` sign-off, SIGNOFF FAIL (clock slew, port buffers, record)
+     - +106.5
+     - 0
+     - +10.0 (FF)
+     - 1 gcell
+     - 0 markers
+     - 5,943
+     - 33,727
+   * - `top-signoff-5 <top-signoff-5.rst>`_
+     - 2026-12-20
+     - 84b5dbd
+     - ``fisher_dir`` sign-off, SIGNOFF PASS
+     - +96.8
+     - 0
+     - +10.1 (FF)
+     - 1 gcell
+     - 0 markers
+     - 5,817
+     - 31,296
+   * - `signoff-1 <signoff-1.rst>`_
+     - 2026-12-20
+     - df4a451
+     - both levels from an empty build folder to GDS, SIGNOFF PASS at both; flat timing and own checks
+     - +96.8 (top), +87.4 (flat)
+     - 0
+     - +10.1 (FF, top), +10.0 (FF, flat)
+     - 1 gcell
+     - 0 markers
+     - 5,817 (top), 7,218 (bank)
+     - 31,296 (top), 9,080 (bank)
