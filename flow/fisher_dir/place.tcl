@@ -109,6 +109,46 @@ foreach port [get_ports -filter "direction != inout"] {
 }
 repair_design
 
+# Put the south port buffers into the spine's foot group
+# They come after the floorplan and join no group, and the detailed placer
+# keeps cells of no group out of a region, so they would stand on the rows
+# above the foot and leave its corners without cells.
+set foot_group [$block_db findGroup spine_foot]
+set foot_box [lindex [[$foot_group getRegion] getBoundaries] 0]
+set foot_buffers 0
+foreach bterm [$block_db getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getName] eq "clk"} continue
+    if {[[$bterm getBBox] yMax] > [$foot_box yMax]} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL"} continue
+        $foot_group addInst $inst
+        incr foot_buffers
+    }
+}
+puts "place: $foot_buffers south port buffers kept in the spine's foot"
+
+# Put the tie cells of the queue SRAMs' mask pins into the spine group
+# Repair gives each tied pin a cell of its own, and fenced out of the spine
+# region these stood below the SRAMs instead of beside their pins.
+set spine_group [$block_db findGroup spine]
+set spine_ties 0
+foreach inst [$block_db getInsts] {
+    if {[$inst getGroup] ne "NULL" || ![string match TIE* [[$inst getMaster] getName]]} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isOutputSignal]} continue
+        foreach load [$net getITerms] {
+            if {[[[$load getInst] getMaster] getName] ne $queue_master} continue
+            $spine_group addInst $inst
+            incr spine_ties
+            break
+        }
+    }
+}
+puts "place: $spine_ties tie cells of the queue SRAMs kept in the spine"
+
 # Legalize, then repair setup on placed wires
 detailed_placement
 estimate_parasitics -placement
