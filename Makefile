@@ -294,7 +294,8 @@ signoff:
 
 # Constraints of the top on its synthesized netlist, for CI
 # CI places no bank, so synthesis and the early run take the bank's outline
-# views, with the same port budgets in a view for each corner.
+# views, with the same port budgets in a view for each corner and a 10%
+# derate on the banks in the SDC.
 .PHONY: early-synth-fisher_dir
 OUTLINE := $(BUILD)/ci/outline
 early-synth-fisher_dir: queue-abstract
@@ -302,4 +303,4 @@ early-synth-fisher_dir: queue-abstract
 	tclsh scripts/bank_outline_views.tcl $(OUTLINE)/bank_outline
 	$(MAKE) --no-print-directory BUILD=$(OUTLINE) BANK_VIEWS=$(OUTLINE)/bank_outline synth-fisher_dir
 	signoff run signoff/fisher_dir.toml --early $(OUTLINE)/fisher_dir/synth.v -D bank_views=$(OUTLINE)/bank_outline \
-	    --out $(OUTLINE)/signoff-early
+	    -D bank_outline_views=1 --out $(OUTLINE)/signoff-early

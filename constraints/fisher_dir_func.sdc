@@ -18,6 +18,17 @@ set estimated_macros [get_lib_cells {*/fakeregfile_128x64 */thermal_droop_sensor
 set_timing_derate -early 0.90 -cell_delay $estimated_macros
 set_timing_derate -late 1.10 -cell_delay $estimated_macros
 
+# Double it on the banks too when they are read by their outline views
+# Those views give the same port budgets at every corner, so they carry no
+# corner spread of their own. Only CI's early run reads them, with
+# BANK_OUTLINE_VIEWS set to 1; the layout and the whole sign-off read the
+# routed bank's own SS, TT and FF views and keep 5%.
+if {[info exists ::env(BANK_OUTLINE_VIEWS)] && $::env(BANK_OUTLINE_VIEWS)} {
+    set outline_banks [get_lib_cells */dir_bank]
+    set_timing_derate -early 0.90 -cell_delay $outline_banks
+    set_timing_derate -late 1.10 -cell_delay $outline_banks
+}
+
 # Drivers and loads
 # The top's timing views are written without drivers, because a view would
 # count the driver into every arc.

@@ -5,11 +5,13 @@ patience = 3
 
 # Bank views: the routed bank's by default. CI's early run, which places no
 # bank, gives its outline views (the same budgets in a view for each corner)
-# by -D.
+# by -D, and sets bank_outline_views to 1, so that the SDC doubles the derate
+# on the banks as it does on the other views without a corner spread.
 [vars]
 bank_views = "build/dir_bank/views"
 bank_typical = "tt"
 bank_fast = "ff"
+bank_outline_views = "0"
 
 [files]
 synth = "build/fisher_dir/synth.v"
@@ -19,10 +21,12 @@ gds = "build/fisher_dir/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/fisher_dir_func.sdc"]
+vars = { BANK_OUTLINE_VIEWS = "$bank_outline_views" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/fisher_dir_shift.sdc"]
+vars = { BANK_OUTLINE_VIEWS = "$bank_outline_views" }
 
 [[macro]]
 name = "dir_bank"
