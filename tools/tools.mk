@@ -86,3 +86,29 @@ define run_pnr_script
 	    $(PNR) -no_init -no_splash -exit -threads $(THREADS) -log $(1) $(2) > /dev/null 2>&1 \
 	    || { tail -30 $(1); exit 1; }
 endef
+
+# Run the slice testbench at one number of ways: $(call run_bench_ways,WAYS)
+# Reads sources.txt and libraries.txt from $(BUILD)/ways/WAYS and the runs from
+# $(BUILD)/ways/runs.txt, one "name|plusargs" a line. WAYS goes to the second top,
+# tb/bank_ways.sv, which sets the banks. A run passes only when the simulator exits
+# 0 and the bench's last line is BENCH PASS, so a run that cannot start fails.
+define run_bench_ways
+dir=$(BUILD)/ways/$(1); passed=0; failed=0; \
+{ sed 's/^/-v /' $$dir/libraries.txt; cat $$dir/sources.txt; } > $$dir/sim.f || exit 1; \
+while IFS='|' read -r name args; do \
+    log=$$dir/$$name.log; started=$$(date +%s); status=0; \
+    timeout 300 $(SIM) sim -f $$dir/sim.f --top fisher_dir_tb --top bank_ways -G WAYS=$(1) \
+        --timescale 1ns/1ps --threads 4 --build-threads 4 --cache $$dir/cache $$args \
+        < /dev/null > $$log 2> $$dir/$$name.err || status=$$?; \
+    seconds=$$(( $$(date +%s) - started )); \
+    if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "BENCH PASS" ] && ! grep -q '^BENCH FAIL' $$log; then \
+        passed=$$((passed + 1)); echo "ways $(1): $$name PASS in $$seconds s"; \
+    else \
+        failed=$$((failed + 1)); \
+        echo "ways $(1): $$name FAIL in $$seconds s (exit $$status, $$(grep -c '^ERROR' $$log) errors, log $$log)"; \
+        { grep -m 3 '^ERROR' $$log || tail -n 3 $$dir/$$name.err; } | sed "s/^/ways $(1):   /"; \
+    fi; \
+done < $(BUILD)/ways/runs.txt; \
+echo "ways $(1): $$passed passed, $$failed failed"; \
+[ $$failed -eq 0 ] && [ $$passed -gt 0 ]
+endef
