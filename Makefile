@@ -242,6 +242,43 @@ xcheck-cases:
 scan-check-cases:
 	sh scripts/scan_shift_cases.sh
 
+# Slice testbench at six and seven ways on the simulator, outside sign-off
+# The simulator's parameter override reaches only the tops, so it sets the
+# width of tb/bank_ways.sv, which passes it on to the banks. The reference
+# model runs as a copy under $(BUILD)/ways with its number of ways changed and
+# a pseudo-LRU victim past the last way passed over. MODEL_WAYS=N runs the
+# copy at N ways whatever the banks have, to show that the runs catch it.
+.PHONY: bench-ways
+bench-ways:
+	@mkdir -p $(BUILD)/ways
+	@python3 -c 'import json; design = json.load(open("design.json")); period = design["clocks"][0]["period_ns"]; \
+	    [print(run.lstrip("+").replace(" +", ",") + "|" + run + " +period_ns=" + str(period)) \
+	    for run in design["bench"]["plusargs"] or []]' > $(BUILD)/ways/runs.txt
+	@test -s $(BUILD)/ways/runs.txt || { echo "bench-ways: design.json lists no bench runs"; exit 1; }
+	@test -n "$(FLOW_HOME)" || { echo "bench-ways: FLOW_HOME is not set, so the kit's cell models are missing"; exit 1; }
+	@echo "bench-ways: $$(wc -l < $(BUILD)/ways/runs.txt) runs of design.json at 6 and 7 ways"
+	@for ways in 6 7; do \
+	    dir=$(BUILD)/ways/$$ways; model=$(if $(MODEL_WAYS),$(MODEL_WAYS),$$ways); \
+	    rm -rf $$dir; mkdir -p $$dir; \
+	    for line in '  localparam int WAYS = 8;' '          if (set_value.way[victim].busy) begin'; do \
+	        if [ "$$(grep -cxF "$$line" tb/ref_model_pkg.sv)" -ne 1 ]; then \
+	            echo "bench-ways: tb/ref_model_pkg.sv no longer holds '$$line' once"; exit 1; fi; \
+	    done; \
+	    sed -e "s/^  localparam int WAYS = 8;$$/  localparam int WAYS = $$model;/" \
+	        -e 's/^          if (set_value.way\[victim\].busy) begin$$/          if (victim >= WAYS || set_value.way[victim].busy) begin/' \
+	        tb/ref_model_pkg.sv > $$dir/ref_model_pkg.sv || exit 1; \
+	    echo "bench-ways: $$ways ways in the banks, $$model in the model copy $$dir/ref_model_pkg.sv"; \
+	    printf '%s\n' $(filter-out rtl/thermal_droop_sensor.sv,$(call design_files,fisher_dir)) \
+	        tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv tb/models/fakeregfile_128x64.sv \
+	        tb/models/sensor_model_pkg.sv tb/models/thermal_droop_sensor_model.sv \
+	        $$dir/ref_model_pkg.sv tb/fisher_dir_tb.sv tb/bank_ways.sv > $$dir/sources.txt; \
+	    echo $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v > $$dir/libraries.txt; \
+	done
+	@( $(call run_bench_ways,6) ) & six=$$!; ( $(call run_bench_ways,7) ) & seven=$$!; \
+	    failed=""; wait $$six || failed="$$failed 6"; wait $$seven || failed="$$failed 7"; \
+	    if [ -n "$$failed" ]; then echo "bench-ways: runs failed at$$failed ways"; exit 1; fi; \
+	    echo "bench-ways: every run passed at 6 and 7 ways"
+
 # Flat timing of the top with its four bank copies, from each level's sign-off output
 .PHONY: flat-timing check-targets
 FLAT := $(BUILD)/targets/flat
