@@ -33,16 +33,16 @@ fisher_dir,bench_fill_peak_transactions,32
 fisher_dir,bench_max_latency_cycles,9
 fisher_dir,bench_passthrough_cycles,2
 fisher_dir,bench_requests_per_kcycle,1000
-fisher_dir,cell_area_um2,5003.64
+fisher_dir,cell_area_um2,5086.31
 fisher_dir,core_area_um2,64399.6
 fisher_dir,die_area_um2,64399.6
 fisher_dir,excepted_endpoints,518
 fisher_dir,exceptions,17
-fisher_dir,hold_slack_ns,0.010086
+fisher_dir,hold_slack_ns,0.009636
 fisher_dir,max_delays_ns,11.25
 fisher_dir,period_ns,1.25
-fisher_dir,power_mw,286.083
-fisher_dir,setup_slack_ns,0.096831
+fisher_dir,power_mw,286.094
+fisher_dir,setup_slack_ns,0.100922
 fisher_dir,synth_cells,18649
 fisher_dir,timed_endpoints,37288
-fisher_dir,wire_length_um,491845
+fisher_dir,wire_length_um,489164

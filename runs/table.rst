@@ -319,3 +319,36 @@ named in the first column.
      - 0 markers
      - 5,817 (top), 7,218 (bank)
      - 31,296 (top), 9,080 (bank)
+   * - `top-floorplan-3 <top-floorplan-3.rst>`_
+     - 2026-12-21
+     - 10e0433
+     - ``fisher_dir`` detailed route, south port buffers and queue tie cells in the spine's groups
+     - +105.4 (flow)
+     - 0
+     - +10.2 (FF, flow)
+     - 2 gcells
+     - 0 markers
+     - 5,900
+     - 32,470
+   * - `top-floorplan-3 <top-floorplan-3.rst>`_ (top-signoff-6)
+     - 2026-12-21
+     - fa6fdce
+     - ``fisher_dir`` sign-off, SIGNOFF PASS
+     - +100.9
+     - 0
+     - +9.6 (FF)
+     - 2 gcells
+     - 0 markers
+     - 5,900
+     - 32,470
+   * - `top-floorplan-3 <top-floorplan-3.rst>`_
+     - 2026-12-21
+     - fa6fdce
+     - ``fisher_dir`` hold margin of 12 ps in the flow, ``--only slack``: not kept
+     - +101.9
+     - 0
+     - +8.7 (FF)
+     - 2 gcells
+     - 0 markers
+     - not measured
+     - not measured
