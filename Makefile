@@ -161,8 +161,10 @@ power-sources-dir_bank: $(BANK)/final.def
 include flow/handoff.mk
 
 # Whole sign-off run of the routed bank
+# SIGNOFF_FLAGS=--release runs it against the release bars.
+SIGNOFF_FLAGS ?=
 signoff-dir_bank: views-dir_bank final-dir_bank
-	signoff run signoff/dir_bank.toml --out $(BUILD)/flow/signoff-bank -j $(THREADS)
+	signoff run signoff/dir_bank.toml --out $(BUILD)/flow/signoff-bank -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Equivalence of the placed bank with its RTL
 eqcheck-dir_bank: $(BANK)/place.def
@@ -304,7 +306,8 @@ check-targets:
 # the hand-off views and the integration tables
 # Every step runs even when one before it fails, and the target fails at the
 # end if any did.
-# The top's sign-off reads the bank's run through its [[macro]] report.
+# The top's sign-off reads the bank's run through its [[macro]] report. With
+# SIGNOFF_FLAGS=--release both levels are run against the release bars.
 .PHONY: signoff handoff
 SIGNOFF_RUN ?= signoff
 signoff:
@@ -312,7 +315,7 @@ signoff:
 	run() { echo "signoff: $$*"; "$$@" || failed="$$failed\n  $$*"; }; \
 	run $(MAKE) --no-print-directory signoff-dir_bank; \
 	run $(MAKE) --no-print-directory final-fisher_dir; \
-	run signoff run signoff/fisher_dir.toml --out $(BUILD)/top/signoff-top -j $(THREADS); \
+	run signoff run signoff/fisher_dir.toml --out $(BUILD)/top/signoff-top -j $(THREADS) $(SIGNOFF_FLAGS); \
 	run $(MAKE) --no-print-directory flat-timing FLAT_TOP=$(BUILD)/top/signoff-top FLAT_BANK=$(BUILD)/flow/signoff-bank; \
 	run $(MAKE) --no-print-directory check-targets FLAT_TOP=$(BUILD)/top/signoff-top FLAT_BANK=$(BUILD)/flow/signoff-bank; \
 	run python3 scripts/check_floorplan.py dir_bank --def $(BANK)/place.def; \
