@@ -274,9 +274,10 @@ over a bank). One reading of the revised plan gave three cases.
      - The north banks stand 10.968 um apart with the spare width at their
        outer sides, and the APB slave stands in the gap.
      - Floorplan check (``north gap`` within 12 um, ``region utilization``
-       per region). The same check finds the spine's lower half, which the
-       SRAM pair sets at 33.9 um, without cells over stretches up to 34 um
-       (``spine stretch without cells``), a listed miss.
+       per region, and ``spine stretch without cells`` over the spine's lower
+       half, which the SRAM pair sets at 33.9 um). The widest stretch is
+       10.314 um since the south port buffers and the SRAMs' tie cells stand
+       in the spine's regions (top-floorplan-3).
 
 Not adopted: a second egress queue written alternately (the slice has one
 128x64 egress queue), and queue SRAMs turned R90 (their pins would need a

@@ -269,7 +269,12 @@ ingress cells, the queue SRAMs 10.8 um below the band, and the wires that
 climb to the band. The south pins (requests, acknowledgments, egress,
 credits, clock, reset and scan) stand at the spine's foot on every second M5
 and M7 track, so the mesh traffic enters and leaves without crossing a bank.
-Bank pins stand on the band edge, starting 14 um from the pin corner.
+Their port buffers join the foot's region, and the tie cells of the queue
+SRAMs' mask pins join the spine's, once placement has made them. The
+detailed placer keeps a cell of no region out of every region, so without
+that they stand on the rows just outside, and the foot's corners and the
+rows between the SRAMs hold no cell. Bank pins stand on the band edge,
+starting 14 um from the pin corner.
 
 The band keeps the pass-through stages at its ends (the first stage at the
 entry edge and the second at the exit edge, with the west and east pins on M4
