@@ -442,16 +442,68 @@ r + u at most 1.
 Errors
 ------
 
-Entries and pseudo-LRU words are stored with SEC-DED codes. A single-bit error
-in an entry is corrected, counted in ``ERR_CORRECTED``, and written back when
-the lookup writes its set. An uncorrectable entry is never written by traffic.
-Every lookup of its set counts it again in ``ERR_UNCORRECTABLE``, records bank,
-set and way in ``ERR_LAST``, and sets ``IRQ_STATUS[0]``. While the set holds an
-uncorrectable way, a GetS or GetX that misses gets a Retry, a PutM that misses
-gets a PutAck, and hits on other ways proceed. Software frees the way with a
-``MAINT`` write, after it has flushed the set's lines from every cache. An
-uncorrectable pseudo-LRU word is read as all zeros and counted in
-``ERR_LRU``.
+Entries and pseudo-LRU words are stored with SEC-DED codes. A lookup reads
+every way of its set, corrects a single-bit error in each, and works on the
+corrected entries. ``ERR_CORRECTED`` counts each lookup that corrects at
+least one way, once however many ways it corrects. Unblocks and ``MAINT``
+writes count nothing and write only the way that they update.
+
+An uncorrectable entry is never written by traffic. Every lookup of its set
+counts it again in ``ERR_UNCORRECTABLE``, records bank, set and way in
+``ERR_LAST``, and sets ``IRQ_STATUS[0]``. While the set holds an uncorrectable
+way, a GetS or GetX that misses gets a Retry, a PutM that misses gets a PutAck,
+and hits on other ways proceed. Software frees the way with a ``MAINT`` write,
+after it has flushed the set's lines from every cache. An uncorrectable
+pseudo-LRU word is read as all zeros and counted in ``ERR_LRU``.
+
+Write-back of corrected entries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lookup writes its corrected ways back in the cycle in which it would write
+its entry. Write-backs therefore change neither latency nor throughput. ECO 1
+changes only the lookups that write nothing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lookup
+     - Release 1.0.1 writes back
+     - ECO 1 writes back
+   * - writes an entry: a grant, a forward, an Inv (a recall included), or a
+       PutM from the owner
+     - every corrected way except the one that it writes
+     - every corrected way except the one that it writes
+   * - writes nothing: a Retry without a recall, or a PutAck that changes no
+       entry
+     - no way
+     - every corrected way
+
+The way that a lookup writes takes its new entry with fresh check bits, which
+removes its error as well. A write-back writes the corrected codeword of the
+way as it was read and does not change the entry. An uncorrectable way is
+never written back. With ECO 1 a miss that is retried behind an uncorrectable
+way writes back the set's corrected ways and leaves the uncorrectable way as
+it is.
+
+The two differ in what you see in ``ERR_CORRECTED``. In release 1.0.1 a
+corrected error stays in the SRAM until a lookup writes an entry in its set or
+an unblock or ``MAINT`` write rewrites its way, and every lookup of the set
+counts it again until then. A line that is retried while busy, for example,
+counts at every Retry. With ECO 1 the first lookup that reads the error counts
+it and writes it back, so an error in a way that no lookup updates is counted
+once.
+
+A lookup issued two cycles after another lookup of the same set reads the set
+before the earlier lookup's write. It uses its own corrected copy of each way
+that the earlier lookup writes back, and it neither counts that way nor writes
+it back again. It counts and writes back its other corrected ways as the table
+gives. The rule is the same in both. With ECO 1 it applies after every
+lookup, because every lookup writes back.
+
+The pseudo-LRU word is handled the same in both. A single-bit error in it is
+corrected when it is read and is not counted. The word is written, with fresh
+check bits, only by a lookup that writes an entry. A lookup that writes
+nothing leaves a corrected error in the word.
 
 The entry code is a (64,57) extended Hamming code. Codeword bit 0 is the even
 parity of bits 63:1; bits 1, 2, 4, 8, 16 and 32 are the check bits of the
@@ -462,10 +514,13 @@ sharer field (exact: bits 15:0 the vector and 17:16 the quadrant; cluster:
 bits 15:0 the clusters and 17:16 zero), and 56:55 are zero. The pseudo-LRU word
 uses the same scheme at (12,7) in bits 11:0 of its 32-bit word.
 
-Error injection: ``INJ_MASK`` is XORed into the codeword of the next way that a
-lookup in bank ``INJ_CTRL.bank`` writes while ``INJ_CTRL.arm`` is set, and the
-write clears ``arm``. A lookup of the same set issued two cycles later sees
-the written entry without the injected error; every later read sees the error.
+Error injection: ``INJ_MASK`` is XORed into the codeword of the next entry that
+a lookup in bank ``INJ_CTRL.bank`` writes while ``INJ_CTRL.arm`` is set, and
+the write clears ``arm``. A write-back is never injected, and a lookup that
+writes nothing leaves ``arm`` set. A lookup of the same set issued two cycles
+later sees the written entry without the injected error. Later lookups see the
+error. With ECO 1 the first of them counts it and removes it. In release 1.0.1
+each of them counts it until the way is written back or rewritten.
 
 Registers
 ---------
