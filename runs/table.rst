@@ -352,3 +352,14 @@ named in the first column.
      - 0 markers
      - not measured
      - not measured
+   * - `signoff-2 <signoff-2.rst>`_
+     - 2026-12-21
+     - 8b2d643
+     - release 1.0.1: both levels from an empty build folder to GDS, SIGNOFF PASS at both against the release bars; every own check passed
+     - +100.9 (top), +73.0 (bank), +87.0 (flat)
+     - 0
+     - +9.6 (FF, top), +10.0 (FF, bank), +9.7 (FF, flat)
+     - 2 gcells
+     - 0 markers
+     - 5,900 (top), 7,218 (bank)
+     - 32,470 (top), 9,080 (bank)
