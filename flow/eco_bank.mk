@@ -1,0 +1,87 @@
+# ECO 1 of the routed bank
+
+# The ECO's stages run the release's recipes with BUILD set to the ECO's
+# folder and the bank's design description set to the patched copy. Both are
+# private, so that the released bank, a prerequisite here, is never built into
+# the ECO's folder.
+ECO1_BANK := $(ECO1)/dir_bank
+ECO1_DESIGN := $(ECO1_SOURCE)/designs/dir_bank.json
+
+.PHONY: eco1-synth-dir_bank eco1-dir_bank eco1-views-dir_bank eco1-eqcheck-dir_bank eco1-compare-views-dir_bank \
+        compare-views-cases
+
+# Synthesis of the patched bank
+eco1-synth-dir_bank: $(ECO1_BANK)/synth.v
+
+$(ECO1_BANK)/synth.inputs $(ECO1_BANK)/synth.v: private BUILD := $(ECO1)
+$(ECO1_BANK)/synth.inputs $(ECO1_BANK)/synth.v: private DESIGN_dir_bank := $(ECO1_DESIGN)
+
+$(ECO1_BANK)/synth.inputs: $(ECO1)/source.done FORCE
+	$(call update_stamp,$@,$(ECO1_DESIGN) $(call design_files,dir_bank) $(SDC_dir_bank) $(SYNTH_SCRIPT) \
+	    flow/common/platform.tcl tools/tools.mk,$(VTS) $(MACROS_dir_bank) $(THREADS))
+
+$(ECO1_BANK)/synth.v: $(ECO1_BANK)/synth.inputs
+	$(call run_synth,dir_bank)
+
+# ECO stage on the routed released bank
+eco1-dir_bank: $(ECO1_BANK)/final.gds
+
+$(ECO1_BANK)/eco.inputs: $(BANK)/final.def FORCE
+	$(call update_stamp,$@,$(BANK)/final.odb $(BANK)/final.spef flow/dir_bank/eco.tcl $(BANK_FLOW),$(VTS) \
+	    $(MACROS_dir_bank) $(THREADS))
+
+$(ECO1_BANK)/final.def: private BUILD := $(ECO1)
+$(ECO1_BANK)/final.def: private export ECO_START := $(BANK)/final.odb
+$(ECO1_BANK)/final.def: private export ECO_START_SPEF := $(BANK)/final.spef
+$(ECO1_BANK)/final.def: $(ECO1_BANK)/eco.inputs
+	$(call run_pnr,dir_bank,eco)
+	@grep -E '^eco: (start|end|no router|router|[0-9]+ )' $(ECO1_BANK)/eco.log
+
+# Stream the ECO bank as the release's final stage does
+$(ECO1_BANK)/final.gds: $(ECO1_BANK)/final.def scripts/merge_gds.py
+	python3 scripts/merge_gds.py --def $< --top dir_bank --tech $(call kit_value,klayout_tech) \
+	    $(addprefix --lef ,$(call kit_lefs,dir_bank)) $(addprefix --gds ,$(call kit_cell_gds)) \
+	    --allow-empty 'fakeram.*' --out $@ > $(ECO1_BANK)/final_gds.log \
+	    || { cat $(ECO1_BANK)/final_gds.log; exit 1; }
+	@tail -3 $(ECO1_BANK)/final_gds.log
+
+# Views of the ECO bank, one session a corner, by the release's scripts
+eco1-views-dir_bank: $(ECO1_BANK)/views/dir_bank_ss.lib
+
+$(ECO1_BANK)/views.inputs: $(ECO1_BANK)/final.def FORCE
+	$(call update_stamp,$@,$(ECO1_BANK)/final.def flow/dir_bank/views.tcl flow/dir_bank/modes.tcl \
+	    constraints/dir_bank_shift.sdc scripts/bank_supply_pins.py $(BANK_FLOW),$(VTS) $(MACROS_dir_bank) $(THREADS))
+
+$(ECO1_BANK)/views/dir_bank_ss.lib: private BUILD := $(ECO1)
+$(ECO1_BANK)/views/dir_bank_ss.lib: $(ECO1_BANK)/views.inputs
+	$(call run_pnr,dir_bank,views,FF)
+	$(call run_pnr,dir_bank,views,TT)
+	$(call run_pnr,dir_bank,views,SS)
+	python3 scripts/bank_supply_pins.py --lef $(ECO1_BANK)/views/dir_bank.lef
+	$(call run_pnr,dir_bank,modes,,func)
+	$(call run_pnr,dir_bank,modes,,shift)
+
+# Equivalence of the ECO netlist, scan taken off, with the patched RTL
+eco1-eqcheck-dir_bank: private BUILD := $(ECO1)
+eco1-eqcheck-dir_bank: private DESIGN_dir_bank := $(ECO1_DESIGN)
+eco1-eqcheck-dir_bank: $(ECO1_BANK)/final.def $(ECO1_BANK)/synth.v
+	$(call run_eqcheck,dir_bank,final)
+
+# ECO bank views against the release's
+eco1-compare-views-dir_bank: $(ECO1_BANK)/views/dir_bank_ss.lib $(BANK)/views/dir_bank_ss.lib
+	python3 scripts/compare_views.py --reference $(BANK)/views --candidate $(ECO1_BANK)/views
+
+# Show that the comparison rejects a view with one arc changed
+VIEWS_CASE := tests/cases/views_one_arc
+compare-views-cases:
+	@mkdir -p $(ECO1_BANK)
+	@if python3 scripts/compare_views.py --reference $(VIEWS_CASE)/reference.lib --candidate $(VIEWS_CASE)/changed.lib \
+	    > $(ECO1_BANK)/compare_views_case.log 2>&1; then cat $(ECO1_BANK)/compare_views_case.log; \
+	    echo "compare-views-cases: the changed view passed"; exit 1; fi
+	@if [ "$$(grep -c '^FAIL ' $(ECO1_BANK)/compare_views_case.log)" -ne 1 ] || \
+	    ! grep -q '^FAIL file: op_valid hold (hold_rising, clk) rise_constraint differs by 3.00 ps' $(ECO1_BANK)/compare_views_case.log; then \
+	    cat $(ECO1_BANK)/compare_views_case.log; echo "compare-views-cases: not the one failure expected"; exit 1; fi
+	@python3 scripts/compare_views.py --reference $(VIEWS_CASE)/reference.lib --candidate $(VIEWS_CASE)/reference.lib \
+	    > $(ECO1_BANK)/compare_views_same.log 2>&1 || { cat $(ECO1_BANK)/compare_views_same.log; \
+	    echo "compare-views-cases: the reference failed against itself"; exit 1; }
+	@echo "compare-views-cases: the changed arc fails and the reference passes against itself"
