@@ -26,7 +26,8 @@ SDC_fisher_dir ?= constraints/fisher_dir_func.sdc
 
 # Checks that make test runs, in order
 TEST_TARGETS := check-floorplan-cases test-check-floorplan-fisher_dir xcheck xcheck-cases scan-check-cases \
-    check-targets-cases handoff-check-cases place-dir_bank eqcheck-dir_bank check-floorplan-dir_bank early-dir_bank early-synth-fisher_dir
+    check-targets-cases handoff-check-cases compare-views-cases check-top-kept-cases place-dir_bank eqcheck-dir_bank check-floorplan-dir_bank \
+    early-dir_bank early-synth-fisher_dir
 
 include tools/tools.mk
 -include flow/fisher_dir/top.mk
@@ -159,6 +160,9 @@ power-sources-dir_bank: $(BANK)/final.def
 	python3 scripts/bank_power_sources.py --def $< --out signoff/dir_bank.power.toml
 
 include flow/handoff.mk
+include flow/eco.mk
+include flow/eco_bank.mk
+include flow/eco_top.mk
 
 # Whole sign-off run of the routed bank
 # SIGNOFF_FLAGS=--release runs it against the release bars.
@@ -196,8 +200,9 @@ early-dir_bank: $(BANK)/place.def
 
 # Function checks of each level: testbench, coverage and mutants
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-.PHONY: function-dir_bank function-fisher_dir check-targets-cases model-faults
-function-dir_bank function-fisher_dir: function-%:
+.PHONY: function-dir_bank function-fisher_dir function-dir_bank_eco1 function-fisher_dir_eco1 check-targets-cases \
+        model-faults
+function-dir_bank function-fisher_dir function-dir_bank_eco1 function-fisher_dir_eco1: function-%:
 	signoff run signoff/$*.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/function-$*
 
 # Show that the target check rejects planted faults
@@ -212,15 +217,19 @@ model-faults:
 # The function checks of both levels run beside the layout checks.
 test:
 	@mkdir -p $(BUILD)/ci
+	@$(MAKE) --no-print-directory eco1-source > $(BUILD)/ci/eco1-source.log 2>&1 \
+	    || { cat $(BUILD)/ci/eco1-source.log; echo "test: eco1-source failed"; exit 1; }
 	@$(MAKE) --no-print-directory function-fisher_dir > $(BUILD)/ci/function-fisher_dir.log 2>&1 & top=$$!; \
 	$(MAKE) --no-print-directory function-dir_bank > $(BUILD)/ci/function-dir_bank.log 2>&1 & bank=$$!; \
+	$(MAKE) --no-print-directory function-fisher_dir_eco1 > $(BUILD)/ci/function-fisher_dir_eco1.log 2>&1 & top_eco=$$!; \
+	$(MAKE) --no-print-directory function-dir_bank_eco1 > $(BUILD)/ci/function-dir_bank_eco1.log 2>&1 & bank_eco=$$!; \
 	passed=0; failed=0; \
 	for target in $(TEST_TARGETS); do \
 	    echo "test: $$target"; \
 	    if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "test: $$target failed"; fi; \
 	done; \
-	for job in "fisher_dir $$top" "dir_bank $$bank"; do \
+	for job in "fisher_dir $$top" "dir_bank $$bank" "fisher_dir_eco1 $$top_eco" "dir_bank_eco1 $$bank_eco"; do \
 	    set -- $$job; \
 	    echo "test: function-$$1"; \
 	    if wait $$2; then passed=$$((passed + 1)); tail -n 8 $(BUILD)/ci/function-$$1.log; \
@@ -303,7 +312,9 @@ check-targets:
 	python3 scripts/check_targets.py --top $(FLAT_TOP) --bank $(FLAT_BANK) --flat $(FLAT)
 
 # Every level from its RTL to GDS, signed off, then the project's own checks,
-# the hand-off views and the integration tables
+# the hand-off views and the integration tables, and then ECO 1 on the
+# released bank in its own folder, signed off at both levels with the same
+# checks
 # Every step runs even when one before it fails, and the target fails at the
 # end if any did.
 # The top's sign-off reads the bank's run through its [[macro]] report. With
@@ -330,6 +341,22 @@ signoff:
 	run $(MAKE) --no-print-directory integration-tables TABLES_TOP=$(BUILD)/top/signoff-top \
 	    TABLES_BANK=$(BUILD)/flow/signoff-bank TABLES_FLAT=$(FLAT) TABLES_TOP_RUN=$(SIGNOFF_RUN) \
 	    TABLES_BANK_RUN=$(SIGNOFF_RUN) TABLES_FLAT_RUN=$(SIGNOFF_RUN); \
+	run $(MAKE) --no-print-directory eco1-source; \
+	run $(MAKE) --no-print-directory eco1-signoff-dir_bank; \
+	run $(MAKE) --no-print-directory eco1-eqcheck-dir_bank; \
+	run $(MAKE) --no-print-directory eco1-compare-views-dir_bank; \
+	run $(MAKE) --no-print-directory eco1-signoff-fisher_dir; \
+	run $(MAKE) --no-print-directory eco1-check-top-kept; \
+	run $(MAKE) --no-print-directory eco1-flat-timing; \
+	run $(MAKE) --no-print-directory eco1-check-targets; \
+	run python3 scripts/xcheck.py dir_bank --netlist $(ECO1_BANK)/final.v --out $(ECO1_XCHECK)/dir_bank_gates; \
+	run python3 scripts/scan_shift_check.py --top dir_bank --netlist $(ECO1_BANK)/final.v --report dir_bank=$(BANK)/place.log \
+	    --out $(ECO1_XCHECK)/scan_dir_bank; \
+	run python3 scripts/xcheck.py fisher_dir --netlist $(TOP)/final.v --netlist $(ECO1_BANK)/final.v \
+	    --out $(ECO1_XCHECK)/fisher_dir_gates; \
+	run python3 scripts/scan_shift_check.py --top fisher_dir --netlist $(TOP)/final.v --netlist $(ECO1_BANK)/final.v \
+	    --report fisher_dir=$(TOP)/place.log --report dir_bank=$(BANK)/place.log --out $(ECO1_XCHECK)/scan_fisher_dir; \
+	run $(MAKE) --no-print-directory handoff-eco1; \
 	if [ -n "$$failed" ]; then printf "signoff: failed:$$failed\n"; exit 1; fi; echo "signoff: every step passed"
 
 # Constraints of the top on its synthesized netlist, for CI

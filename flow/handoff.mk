@@ -152,7 +152,7 @@ handoff-sensor: $(SENSOR_VIEWS) tb/models/sensor_model_pkg.sv tb/models/thermal_
 	@$(MANIFEST) --title 'thermal_droop_sensor views' $(HANDOFF_SENSOR)
 	python3 scripts/handoff_check.py --folder thermal_droop_sensor $(HANDOFF_DIR)
 
-# Show that the check rejects a bad hand-off set
+# Show that the check rejects a bad hand-off set, the release's and the ECO's
 HANDOFF_BAD_FAILS := \
     dir_bank/dir_bank.lef: no header| \
     dir_bank/dir_bank_ss.lib: empty| \
@@ -160,6 +160,14 @@ HANDOFF_BAD_FAILS := \
     dir_bank/dir_bank_ff.lib: missing| \
     dir_bank/dir_bank.gds: differs from its MANIFEST entry| \
     thermal_droop_sensor/thermal_droop_sensor_tt.lib: not marked as an estimate
+HANDOFF_ECO1_BAD_FAILS := \
+    eco1/dir_bank/MANIFEST: not marked as the ECO 1 set| \
+    eco1/dir_bank/dir_bank_ss.lib: no header| \
+    eco1/dir_bank/dir_bank_tt.lib: empty| \
+    eco1/dir_bank/dir_bank_ff.lib: missing| \
+    eco1/dir_bank/dir_bank_ss.spef: not marked as the ECO 1 view| \
+    eco1/fisher_dir/MANIFEST: missing| \
+    eco1/fisher_dir/fisher_dir.gds: no readable MANIFEST
 handoff-check-cases:
 	@mkdir -p $(BUILD)/ci
 	@echo "handoff-check-cases: expecting failures on tests/cases/handoff_bad"
@@ -174,6 +182,21 @@ handoff-check-cases:
 	    || { echo "handoff-check-cases: the good netlist did not pass"; missed=1; }; \
 	if [ $$missed -ne 0 ]; then cat $(BUILD)/ci/handoff_bad.log; exit 1; fi
 	@echo "handoff-check-cases: every planted fault was found, and the good netlist passed"
+	@echo "handoff-check-cases: expecting failures on tests/cases/handoff_eco1_bad"
+	@if python3 scripts/handoff_check.py --folder eco1/dir_bank --folder eco1/fisher_dir tests/cases/handoff_eco1_bad \
+	    > $(BUILD)/ci/handoff_eco1_bad.log; then \
+	    cat $(BUILD)/ci/handoff_eco1_bad.log; echo "handoff-check-cases: the bad ECO 1 set passed"; exit 1; fi
+	@grep -E '(FAIL|PASS) eco1/' $(BUILD)/ci/handoff_eco1_bad.log
+	@missed=0; faults='$(HANDOFF_ECO1_BAD_FAILS)'; IFS='|'; for fault in $$faults; do \
+	    fault=$$(echo "$$fault" | sed 's/^ *//; s/ *$$//'); \
+	    grep -qF "FAIL $$fault" $(BUILD)/ci/handoff_eco1_bad.log || { echo "handoff-check-cases: not found: $$fault"; missed=1; }; \
+	done; \
+	for view in dir_bank.v dir_bank.gds; do \
+	    grep -qF "PASS eco1/dir_bank/$$view " $(BUILD)/ci/handoff_eco1_bad.log \
+	        || { echo "handoff-check-cases: the good ECO view $$view did not pass"; missed=1; }; \
+	done; \
+	if [ $$missed -ne 0 ]; then cat $(BUILD)/ci/handoff_eco1_bad.log; exit 1; fi
+	@echo "handoff-check-cases: every planted ECO 1 fault was found, and the good ECO netlist and GDS passed"
 
 # Tables of the integration notes, from the sign-off and flat timing reports
 # Name the run records with TABLES_*_RUN, so that each table cites its run.

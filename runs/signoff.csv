@@ -22,6 +22,29 @@ dir_bank,setup_slack_ns,0.072981
 dir_bank,synth_cells,6803
 dir_bank,timed_endpoints,5376
 dir_bank,wire_length_um,109370
+dir_bank-eco1,bench_acks_per_kcycle,1000
+dir_bank-eco1,bench_apb_back_to_back_transfers,153
+dir_bank-eco1,bench_apb_max_wait_states,23
+dir_bank-eco1,bench_completion_wait_cycles,8
+dir_bank-eco1,bench_fill_egress_stall_cycles,3846
+dir_bank-eco1,bench_fill_peak_egress_messages,129
+dir_bank-eco1,bench_fill_peak_request_queue,128
+dir_bank-eco1,bench_fill_peak_transactions,32
+dir_bank-eco1,bench_max_latency_cycles,9
+dir_bank-eco1,bench_passthrough_cycles,2
+dir_bank-eco1,bench_requests_per_kcycle,1000
+dir_bank-eco1,cell_area_um2,1250.35
+dir_bank-eco1,core_area_um2,10746
+dir_bank-eco1,die_area_um2,11203.3
+dir_bank-eco1,excepted_endpoints,0
+dir_bank-eco1,exceptions,2
+dir_bank-eco1,hold_slack_ns,0.010023
+dir_bank-eco1,period_ns,1.25
+dir_bank-eco1,power_mw,64.1664
+dir_bank-eco1,setup_slack_ns,0.073003
+dir_bank-eco1,synth_cells,6815
+dir_bank-eco1,timed_endpoints,5376
+dir_bank-eco1,wire_length_um,109940
 fisher_dir,bench_acks_per_kcycle,1000
 fisher_dir,bench_apb_back_to_back_transfers,153
 fisher_dir,bench_apb_max_wait_states,23
@@ -46,3 +69,27 @@ fisher_dir,setup_slack_ns,0.100922
 fisher_dir,synth_cells,18649
 fisher_dir,timed_endpoints,37288
 fisher_dir,wire_length_um,489164
+fisher_dir-eco1,bench_acks_per_kcycle,1000
+fisher_dir-eco1,bench_apb_back_to_back_transfers,153
+fisher_dir-eco1,bench_apb_max_wait_states,23
+fisher_dir-eco1,bench_completion_wait_cycles,8
+fisher_dir-eco1,bench_fill_egress_stall_cycles,3846
+fisher_dir-eco1,bench_fill_peak_egress_messages,129
+fisher_dir-eco1,bench_fill_peak_request_queue,128
+fisher_dir-eco1,bench_fill_peak_transactions,32
+fisher_dir-eco1,bench_max_latency_cycles,9
+fisher_dir-eco1,bench_passthrough_cycles,2
+fisher_dir-eco1,bench_requests_per_kcycle,1000
+fisher_dir-eco1,cell_area_um2,5086.31
+fisher_dir-eco1,core_area_um2,64399.6
+fisher_dir-eco1,die_area_um2,64399.6
+fisher_dir-eco1,excepted_endpoints,518
+fisher_dir-eco1,exceptions,17
+fisher_dir-eco1,hold_slack_ns,0.009636
+fisher_dir-eco1,max_delays_ns,11.25
+fisher_dir-eco1,period_ns,1.25
+fisher_dir-eco1,power_mw,286.095
+fisher_dir-eco1,setup_slack_ns,0.100922
+fisher_dir-eco1,synth_cells,18649
+fisher_dir-eco1,timed_endpoints,37288
+fisher_dir-eco1,wire_length_um,489164

@@ -23,13 +23,27 @@ def level_views(level):
     return views
 
 
-# Every view of the set, by folder
+def eco_bank_views(level):
+    views = [(f"{level}.gds", "gds"), (f"{level}.v", "netlist"), (f"{level}_scan.csv", "scan")]
+    views += [(f"{level}_{corner}.lib", "lib") for corner in CORNERS]
+    views += [(f"{level}_{corner}.spef", "spef") for corner in CORNERS]
+    return views
+
+
+# Every view of each set, by folder
 EXPECTED = {
     "dir_bank": level_views("dir_bank"),
     "fisher_dir": level_views("fisher_dir"),
     SENSOR: [(f"{SENSOR}.lef", "lef")] + [(f"{SENSOR}_{corner}.lib", "lib") for corner in CORNERS]
             + [("sensor_model_pkg.sv", "model"), (f"{SENSOR}_model.sv", "model")],
+    "eco1/dir_bank": eco_bank_views("dir_bank"),
+    "eco1/fisher_dir": [("fisher_dir.gds", "gds")],
 }
+RELEASE = ["dir_bank", "fisher_dir", SENSOR]
+
+# The ECO's views keep the release's file names, so each header and manifest
+# must name the ECO to tell them apart from a release view copied over.
+ECO_MARKS = {"eco1/dir_bank": "ECO 1", "eco1/fisher_dir": "ECO 1"}
 
 # Views that must say that they are estimates
 ESTIMATES = {f"{SENSOR}/{SENSOR}_tt.lib", f"{SENSOR}/{SENSOR}_ff.lib"}
@@ -88,7 +102,12 @@ def digest(path):
     return hasher.hexdigest()
 
 
-def check_text(path, name, kind):
+def unmarked(header, mark):
+    """Whether the header's notes fail to name the ECO."""
+    return mark is not None and not any(mark in note for note in header.get("notes", []))
+
+
+def check_text(path, name, kind, mark=None):
     text = path.read_text(errors="replace")
     header, body = split_header(text)
     missing = [key for key in ("Fisher-DIR hand-off", "Run", "Commit") if key not in header]
@@ -108,11 +127,14 @@ def check_text(path, name, kind):
                 return f"not a {kind} view (no match for {pattern})"
     if name in ESTIMATES and not any("estimate" in note.lower() for note in header.get("notes", [])):
         return "not marked as an estimate in its header"
+    if unmarked(header, mark):
+        return f"not marked as the {mark} view in its header"
     return None
 
 
 def check_folder(root, folder, views):
     results = []
+    mark = ECO_MARKS.get(folder)
     directory = root / folder
     manifest_path = directory / "MANIFEST"
     manifest = None
@@ -130,7 +152,8 @@ def check_folder(root, folder, views):
                 results.append((f"{folder}/MANIFEST", "lists no file"))
             else:
                 manifest = entries
-                results.append((f"{folder}/MANIFEST", None))
+                fault = f"not marked as the {mark} set in its header" if unmarked(header, mark) else None
+                results.append((f"{folder}/MANIFEST", fault))
 
     for file_name, kind in views:
         name = f"{folder}/{file_name}"
@@ -155,7 +178,7 @@ def check_folder(root, folder, views):
             else:
                 fault = None
         else:
-            fault = check_text(path, name, kind)
+            fault = check_text(path, name, kind, mark)
             if fault is None and manifest is not None and manifest.get(file_name) != digest(path):
                 fault = "not listed in MANIFEST" if file_name not in manifest else "differs from its MANIFEST entry"
         results.append((name, fault))
@@ -165,12 +188,12 @@ def check_folder(root, folder, views):
 def main():
     parser = argparse.ArgumentParser(description="Check that every hand-off view is there, with its header")
     parser.add_argument("--folder", choices=sorted(EXPECTED), action="append",
-                        help="check this level's folder alone (repeatable), default every folder")
+                        help="check this folder alone (repeatable), default every folder of the release")
     parser.add_argument("root", help="hand-off folder, holding one folder a level")
     args = parser.parse_args()
 
     root = Path(args.root)
-    folders = args.folder or list(EXPECTED)
+    folders = args.folder or RELEASE
     print(f"handoff_check: checking {', '.join(folders)} under {root}", flush=True)
     results = []
     for folder in folders:

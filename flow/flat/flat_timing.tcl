@@ -31,7 +31,8 @@ foreach {level dir} [list fisher_dir $top_dir $bank_master $bank_dir] {
     set report [open $dir/report.json]
     set text [read $report]
     close $report
-    if {![regexp {"name":\s*"([^"]*)"} $text -> name] || $name ne $level} {
+    # An ECO's configuration names a variant of the level, such as fisher_dir-eco1
+    if {![regexp {"name":\s*"([^"]*)"} $text -> name] || ($name ne $level && ![string match "$level-*" $name])} {
         error "flat_timing: $dir/report.json is not a sign-off report of $level"
     }
     set digest [lindex [exec sha256sum $dir/report.json] 0]

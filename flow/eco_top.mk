@@ -1,0 +1,62 @@
+# ECO 1 at the top and its sign-off
+
+# The top's database stays the release's. Its GDS is merged again with the
+# ECO bank's layout, and both levels are signed off from the ECO's folder.
+ECO1_TOP := $(ECO1)/fisher_dir
+ECO1_SIGNOFF_BANK := $(ECO1)/signoff-bank
+ECO1_SIGNOFF_TOP := $(ECO1)/signoff-top
+ECO1_FLAT := $(ECO1)/targets/flat
+ECO1_XCHECK := $(ECO1)/xcheck
+
+.PHONY: eco1-final-fisher_dir eco1-signoff-dir_bank eco1-signoff-fisher_dir eco1-flat-timing eco1-check-targets
+
+# Copy the released top and merge it with the ECO bank's GDS
+eco1-final-fisher_dir: $(ECO1_TOP)/final.def $(ECO1_TOP)/final.gds
+
+$(ECO1_TOP)/final.def: $(TOP)/final.def
+	@mkdir -p $(ECO1_TOP)
+	cp $< $@
+
+$(ECO1_TOP)/final.gds: $(ECO1_TOP)/final.def $(ECO1_BANK)/final.gds $(ECO1_BANK)/views/dir_bank_ss.lib scripts/merge_top_gds.py
+	@mkdir -p $(ECO1_TOP)
+	python3 scripts/merge_top_gds.py --def $(ECO1_TOP)/final.def --top fisher_dir --tech $(call kit_value,klayout_tech) \
+	    $(addprefix --lef ,$(call kit_lefs,fisher_dir) $(abspath $(ECO1_BANK)/views/dir_bank.lef views/thermal_droop_sensor.lef)) \
+	    $(addprefix --gds ,$(call kit_cell_gds)) --block dir_bank=$(ECO1_BANK)/final.gds \
+	    --allow-empty 'fakeram.*|fakeregfile.*|thermal_droop_sensor' --out $@ > $(ECO1_TOP)/final_gds.log \
+	    || { cat $(ECO1_TOP)/final_gds.log; exit 1; }
+	@tail -3 $(ECO1_TOP)/final_gds.log
+
+# Whole sign-off runs of the ECO, bank first
+eco1-signoff-dir_bank: eco1-synth-dir_bank eco1-dir_bank eco1-views-dir_bank
+	signoff run signoff/dir_bank_eco1.toml --out $(ECO1_SIGNOFF_BANK) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+eco1-signoff-fisher_dir: eco1-final-fisher_dir
+	signoff run signoff/fisher_dir_eco1.toml --out $(ECO1_SIGNOFF_TOP) -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# Flat timing and the own targets on the ECO's sign-off output
+eco1-flat-timing:
+	$(MAKE) --no-print-directory flat-timing FLAT=$(ECO1_FLAT) FLAT_TOP=$(ECO1_SIGNOFF_TOP) FLAT_BANK=$(ECO1_SIGNOFF_BANK)
+
+eco1-check-targets:
+	python3 scripts/check_targets.py --top $(ECO1_SIGNOFF_TOP) --bank $(ECO1_SIGNOFF_BANK) --flat $(ECO1_FLAT) \
+	    --config signoff/fisher_dir_eco1.toml
+
+include flow/handoff_eco1.mk
+
+# The ECO's top is the released top, as both sign-off runs read it
+# This stands in for the top's [frozen] table, which the sign-off command
+# refuses when the final layout equals its start.
+.PHONY: eco1-check-top-kept check-top-kept-cases
+eco1-check-top-kept:
+	python3 scripts/check_top_kept.py --release $(BUILD)/top/signoff-top --eco $(ECO1_SIGNOFF_TOP)
+
+# Show that the check rejects two runs of different tops
+check-top-kept-cases:
+	@mkdir -p $(BUILD)/ci
+	@if python3 scripts/check_top_kept.py --release tests/cases/top_kept_bad/release --eco tests/cases/top_kept_bad/eco \
+	    > $(BUILD)/ci/top_kept_bad.log 2>&1; then cat $(BUILD)/ci/top_kept_bad.log; \
+	    echo "check-top-kept-cases: two different tops passed"; exit 1; fi
+	@grep -q '^FAIL final.def: the ECO run read build/eco1/fisher_dir/final.def 333333333333' \
+	    $(BUILD)/ci/top_kept_bad.log || { cat $(BUILD)/ci/top_kept_bad.log; \
+	    echo "check-top-kept-cases: not the failure expected"; exit 1; }
+	@echo "check-top-kept-cases: the check rejects a top that differs from the release's"

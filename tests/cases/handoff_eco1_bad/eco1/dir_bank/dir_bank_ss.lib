@@ -1,0 +1,3 @@
+library (dir_bank_ss) {
+  time_unit : "1ps";
+}
