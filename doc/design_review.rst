@@ -282,3 +282,83 @@ over a bank). One reading of the revised plan gave three cases.
 Not adopted: a second egress queue written alternately (the slice has one
 128x64 egress queue), and queue SRAMs turned R90 (their pins would need a
 trial route; they stand upright in the spine instead).
+
+ECO 1
+-----
+
+After release 1.0 the plan added ECO 1, which writes back every corrected
+entry on every lookup (see the implementation plan, After release 1.0). One
+reading of it, with the requirements and the released bank's RTL and
+specification, gave five cases, worked by reading alone. Each carries its
+fix and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - E1
+     - ``stage2_way`` is loaded on every operation. With a write-back alone
+       enabling the write while the way's enable and data select still use
+       ``stage2_way``, a PutM that misses a full set (PutAck) with way 2
+       corrected and victim way 5 writes the invalid entry over the valid way
+       5, whose holders keep the line; a later GetX grants M again.
+     - high
+     - The updated way is ``stage2_write && stage2_way[way]`` in both the
+       write enable and the data select (``eco/eco1-rtl.patch``).
+     - ``+test=writeback_victim`` (in ``+test=errors``): passes on the
+       release and on the ECO, fails on ``tests/cases/eco1_way_only.patch``;
+       equivalence of the ECO netlist with the patched RTL
+       (``make eco1-eqcheck-dir_bank`` and the sign-off's ``equiv``).
+   * - E2
+     - Masking ``select_way`` whether or not the lookup writes drops the
+       write-back of the selected way: a GetS that hits busy way 3 with a
+       single-bit error gets Retry, writes nothing, and way 3 is counted at
+       every retry.
+     - medium
+     - ``stage2_writeback <= lookup ? stage1_single & ~(select_way &
+       {WAYS{update_write}}) : '0``, the same logic depth as 1.0.
+     - ``+test=writeback`` (in ``+test=errors``): a Retry on a busy hit, a
+       PutAck to a non-owner and a retried miss each count once; 76 errors on
+       the release, none on the ECO; a hand-built patch masking the selected
+       way always fails it with 68.
+   * - E3
+     - A corrected flag for the pseudo-LRU word needs a new stage-1 register
+       on the frozen clock tree, outside the 1.0 scan chains. Removing the
+       old gates of the changed cones also fails a placement keep that counts
+       removed cells.
+     - medium
+     - The pseudo-LRU word stays as in 1.0. The 16 removed gates are listed
+       under the bank's ``[frozen]`` ``except``, with their reason.
+     - The bank's ECO sign-off (bank-eco-1): ``frozen`` with ports, pins,
+       pin order, outline, clock tree and placement kept, 20 cells added, 16
+       removed, none moved, and goals on those counts and the rerouted nets.
+   * - E4
+     - The top was balanced to the 1.0 bank's clock insertion delay.
+       Rerouting the ECO's nets can move clock wires, so the ECO bank's views
+       can carry another latency. The top's configuration also still names
+       the 1.0 bank's RTL, GDS and report.
+     - medium
+     - The ECO stage fails if any clock net's wiring changes; the ECO bank's
+       views are compared with the release's; the top's ECO configuration
+       reads the patched RTL copy and the ECO bank's GDS, views and report;
+       flat timing runs again in all four placements.
+     - ``make eco1-compare-views-dir_bank`` (every port arc within 2.66 ps,
+       insertion within 0.01 ps); the top's ECO sign-off; the ECO's flat
+       timing and target check in ``make signoff``. The top's ``[frozen]``
+       table is refused by the sign-off command when the top is unchanged, so
+       ``make eco1-check-top-kept`` stands in (a pending row).
+   * - E5
+     - ``make signoff`` must rebuild every level, ECOs included, and a 1.0
+       rebuild and an ECO rebuild that write the same paths overwrite each
+       other.
+     - low
+     - ``make signoff`` rebuilds the release, then applies ``eco/`` to a copy
+       in ``build/eco1`` and runs the ECO stage and both ECO sign-off
+       configurations there.
+     - One ``make signoff`` from an empty build folder, with the release and
+       ECO 1 signed off (runs/table.rst).

@@ -411,3 +411,55 @@ Budgets
      - at most 25% of cells at each level
    * - IR
      - bank 0.5%, top 2.0%, sensor pins 1%
+
+After release 1.0
+-----------------
+
+Release 1.0 is the layout that one ``make signoff`` rebuilt and signed off at
+both levels. From then on the RTL is frozen and locked, and each change is
+an ECO and a release of its own. ``make signoff`` keeps rebuilding the
+latest release exactly in ``build/``, then applies each ECO to a copy in a
+folder of its own and signs it off, so that every ECO starts from a database
+that make can rebuild.
+
+ECO 1: write back corrected entries on every lookup
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.0.1 a way corrected by SEC-DED goes back to its SRAM only when
+the lookup writes the set. A lookup that writes nothing (a Retry, a PutAck to
+a non-owner, a miss retried behind an uncorrectable way) leaves the error in
+the array, every later lookup counts it again, and a second upset in the
+word makes it uncorrectable. ECO 1 writes back every corrected way on every
+lookup, in the write slot that each operation already owns: an operation
+comes every second cycle, and its write lands two edges after stage 1 loads,
+where the issue rule never places a read. Throughput, latency, the ports and
+the top are unchanged.
+
+- Stage 2 takes ``stage2_writeback <= lookup ? stage1_single & ~(select_way &
+  {WAYS{update_write}}) : '0``, so only the way that the lookup updates is
+  left out.
+- On the write side the updated way is ``stage2_write && stage2_way[way]``
+  for the way's write enable and its data select, and a write-back without
+  an update drives the SRAM write, the address select and its ways' enables,
+  always with ``stage2_valid``.
+- The same-set rule, error injection and ``ERR_LAST`` stay as they are, and
+  an uncorrectable way is never written. The pseudo-LRU word is left as in
+  1.0.1: it is a hint, and a corrected-word flag would need a new register on
+  the frozen clock tree.
+
+The change is ``eco/eco1-rtl.patch``, with its tests in
+``eco/eco1-tests.patch`` and ``eco/eco1-unit.patch``; make applies them to a
+copy in ``build/eco1/src``. The bank's routed database takes the change as
+the scripted stage ``flow/dir_bank/eco.tcl``: new cells in free sites with
+every placed cell locked, the touched nets routed again, and the stage stops
+if any clock net's wiring changes. Each level has a sign-off configuration
+of its own for the ECO (``signoff/dir_bank_eco1.toml``,
+``signoff/fisher_dir_eco1.toml``) with the same locked limits: at the bank a
+``[frozen]`` table against the release's database with ports, pins, pin
+order, outline, clock tree and placement kept, and goals on the cells added,
+removed and moved and the nets rerouted; at the top, the release's database
+as it is, with the patched RTL and the ECO bank's GDS, views and report. The
+ECO bank's views are compared with the release's at each corner
+(``scripts/compare_views.py``: port arcs within 2 ps or 1%, clock insertion
+within 1 ps), and flat timing runs again over every bank port in all four
+placements.

@@ -363,3 +363,25 @@ named in the first column.
      - 0 markers
      - 5,900 (top), 7,218 (bank)
      - 32,470 (top), 9,080 (bank)
+   * - `bank-eco-1 <bank-eco-1.rst>`_
+     - 2026-12-21
+     - 9e7c757
+     - ``dir_bank`` ECO 1 on the routed release bank: 20 cells added, 16 removed, 62 nets routed again
+     - +67.2 (flow)
+     - 0
+     - +10.5 (FF, flow)
+     - not run (incremental)
+     - 0 markers
+     - 7,220
+     - 9,084
+   * - `bank-eco-1 <bank-eco-1.rst>`_ (bank-eco-signoff-1)
+     - 2026-12-21
+     - 9e7c757
+     - ``dir_bank-eco1`` sign-off, SIGNOFF PASS
+     - +73.0
+     - 0
+     - +10.0 (FF)
+     - not run (incremental)
+     - 0 markers
+     - 7,220
+     - 9,084
