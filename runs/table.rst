@@ -385,3 +385,14 @@ named in the first column.
      - 0 markers
      - 7,220
      - 9,084
+   * - `eco1-signoff-1 <eco1-signoff-1.rst>`_
+     - 2026-12-21
+     - 5f1600a
+     - ECO 1 sign-off: ``dir_bank-eco1`` SIGNOFF PASS, ``fisher_dir-eco1`` all checks but ``frozen`` (tool row); flat timing and own checks
+     - +100.9 (top), +73.0 (bank), +87.0 (flat)
+     - 0
+     - +9.6 (FF, top), +10.0 (FF, bank), +9.7 (FF, flat)
+     - 2 gcells (top, release)
+     - 0 markers
+     - 5,900 (top), 7,220 (bank)
+     - 32,470 (top), 9,084 (bank)
