@@ -24,6 +24,98 @@ release 1.0).
      - signoff-2
      - SIGNOFF PASS at ``dir_bank`` and ``fisher_dir`` as release runs
        (``--release``); every own script passed
+   * - 1.1 (ECO 1)
+     - e74a837
+     - signoff-3
+     - release 1.0.1 rebuilt with SIGNOFF PASS at both levels; ECO 1
+       SIGNOFF PASS at ``dir_bank-eco1`` (also as a release run) and SIGNOFF
+       OPEN at ``fisher_dir-eco1`` on one ``tool:`` row (the top's frozen
+       table); every own script passed
+
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0.1 with ECO 1, which writes back every corrected
+entry on every lookup (the interface specification, Errors, and the
+implementation plan, After release 1.0). ``make signoff`` on commit e74a837,
+from an empty build folder (runs/signoff-3.rst), rebuilt release 1.0.1 in
+``build/`` and signed it off again, then applied ECO 1 in ``build/eco1`` and
+signed off both levels of the ECO; every step passed, and
+``signoff run --release`` then passed on the ECO bank's configuration.
+``make`` still rebuilds release 1.0.1 exactly: the released RTL, benches and layout scripts are unchanged, and the
+ECO's patches are applied only to the copy in ``build/eco1/src``.
+
+What changed
+~~~~~~~~~~~~
+
+- The bank's RTL, as ``eco/eco1-rtl.patch``: the write-back mask leaves out
+  only the way that a lookup updates, the updated way is ``stage2_write &&
+  stage2_way`` in the write enable and the data select, and a write-back
+  alone drives the SRAM write and address select. No register, port or pin
+  is added.
+- The tests, as ``eco/eco1-tests.patch`` and ``eco/eco1-unit.patch``: a
+  counting run that fails on release 1.0.1 with 76 errors, a victim guard
+  that fails on a patch taking the updated way from ``stage2_way`` alone,
+  and the reference model of the patched specification.
+- The bank's routed database, by the scripted stage
+  ``flow/dir_bank/eco.tcl``: 20 cells added in free sites, 16 gates removed,
+  no placed cell moved, 62 nets routed again (87 counted by sign-off with
+  their neighbours), no clock wire changed. The ECO's netlist is proved
+  equal to the patched RTL.
+- The top's database is the release's; its GDS is merged again with the ECO
+  bank.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.1
+     - ECO 1
+   * - bank setup at SS / hold at FF (ps)
+     - +73.0 / +10.0
+     - +73.0 / +10.0
+   * - top setup at SS / hold at FF (ps)
+     - +100.9 / +9.6
+     - +100.9 / +9.6
+   * - flat, all four placements, setup at SS / hold at FF (ps)
+     - +87.0 / +9.7
+     - +87.0 / +9.7
+   * - bank cells placed
+     - 9,071
+     - 9,075 (20 added, 16 removed)
+   * - bank views, largest difference of a port arc / of the clock insertion
+     -
+     - 2.66 ps / 0.01 ps (bound 2 ps or 1%, and 1 ps)
+   * - mutants caught, bank / top
+     - 28 of 30 / 28 of 30
+     - 28 of 30 / 28 of 30
+
+The runs are bank-eco-1 (the ECO stage), eco1-signoff-1 (the ECO's first
+sign-off with its figures recorded) and signoff-3 (the release and the ECO
+from an empty build folder).
+
+Open at this release
+~~~~~~~~~~~~~~~~~~~~
+
+- ``fisher_dir-eco1:frozen``: the sign-off command refuses a ``[frozen]``
+  table whose start equals the final layout, which is the case at the top of
+  an ECO that changes only the bank. ``make eco1-check-top-kept`` stands in:
+  both sign-off runs read the same top DEF and netlist, byte for byte. The
+  top of ECO 1 is therefore SIGNOFF OPEN, not PASS, and a ``--release`` run
+  of its configuration, which admits nothing open, cannot pass.
+- Six and seven ways, as at release 1.0.1.
+
+Hand-off
+~~~~~~~~
+
+``make handoff-eco1`` (run by ``make signoff``) writes the ECO's views
+beside the release's under ``build/handoff/eco1``: the bank's GDS, netlist
+with its scan chains, Liberty and SPEF at SS, TT and FF, and the top's
+merged GDS, each with its run and commit. The LEF, the SDC files and every
+top view but the GDS are the release's (``doc/integration.rst``, ECO 1).
 
 Release 1.0.1
 -------------

@@ -396,3 +396,14 @@ named in the first column.
      - 0 markers
      - 5,900 (top), 7,220 (bank)
      - 32,470 (top), 9,084 (bank)
+   * - `signoff-3 <signoff-3.rst>`_
+     - 2026-12-21
+     - e74a837
+     - release 1.1: release 1.0.1 and ECO 1 from an empty build folder; PASS at ``dir_bank``, ``fisher_dir`` and ``dir_bank-eco1``, OPEN at ``fisher_dir-eco1`` on its tool row; every own check passed
+     - +100.9 (top), +73.0 (bank), +87.0 (flat), the same for ECO 1
+     - 0
+     - +9.6 (FF, top), +10.0 (FF, bank), +9.7 (FF, flat)
+     - 2 gcells (top)
+     - 0 markers
+     - 5,900 (top), 7,218 / 7,220 (bank, release / ECO 1)
+     - 32,470 (top), 9,080 / 9,084 (bank, release / ECO 1)
