@@ -108,6 +108,15 @@ Open at this release
   of its configuration, which admits nothing open, cannot pass.
 - Six and seven ways, as at release 1.0.1.
 
+Known weaknesses of ECO 1: a three-bit error that SEC-DED takes for a single
+one is now also written back, miscorrected, by lookups that write nothing;
+the ECO stage checks that no clock wire changed but cannot hold the clock
+nets against the router, so another change could fail it; the structural
+guards of the ECO stage (an ambiguous query stops it) were never seen to
+fail; and the counting test sees write-backs through ``ERR_CORRECTED``
+only, since a second write-back of the same corrected word is invisible at
+the ports.
+
 Hand-off
 ~~~~~~~~
 
