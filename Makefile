@@ -27,7 +27,7 @@ SDC_fisher_dir ?= constraints/fisher_dir_func.sdc
 # Checks that make test runs, in order
 TEST_TARGETS := check-floorplan-cases test-check-floorplan-fisher_dir xcheck xcheck-cases scan-check-cases \
     check-targets-cases handoff-check-cases compare-views-cases check-top-kept-cases place-dir_bank eqcheck-dir_bank check-floorplan-dir_bank \
-    early-dir_bank early-synth-fisher_dir
+    early-dir_bank early-synth-fisher_dir bench-ways
 
 include tools/tools.mk
 -include flow/fisher_dir/top.mk
@@ -253,12 +253,13 @@ xcheck-cases:
 scan-check-cases:
 	sh scripts/scan_shift_cases.sh
 
-# Slice testbench at six and seven ways on the simulator, outside sign-off
+# Slice testbench at six and seven ways on the simulator, outside the sign-off command
 # The simulator's parameter override reaches only the tops, so it sets the
 # width of tb/bank_ways.sv, which passes it on to the banks. The reference
-# model runs as a copy under $(BUILD)/ways with its number of ways changed and
-# a pseudo-LRU victim past the last way passed over. MODEL_WAYS=N runs the
-# copy at N ways whatever the banks have, to show that the runs catch it.
+# model and the testbench run as copies under $(BUILD)/ways, patched by
+# tb/ways.patch and with the model's number of ways changed. MODEL_WAYS=N
+# runs the model copy at N ways whatever the banks have, to show that the
+# runs catch it.
 .PHONY: bench-ways
 bench-ways:
 	@mkdir -p $(BUILD)/ways
@@ -270,19 +271,19 @@ bench-ways:
 	@echo "bench-ways: $$(wc -l < $(BUILD)/ways/runs.txt) runs of design.json at 6 and 7 ways"
 	@for ways in 6 7; do \
 	    dir=$(BUILD)/ways/$$ways; model=$(if $(MODEL_WAYS),$(MODEL_WAYS),$$ways); \
-	    rm -rf $$dir; mkdir -p $$dir; \
-	    for line in '  localparam int WAYS = 8;' '          if (set_value.way[victim].busy) begin'; do \
-	        if [ "$$(grep -cxF "$$line" tb/ref_model_pkg.sv)" -ne 1 ]; then \
-	            echo "bench-ways: tb/ref_model_pkg.sv no longer holds '$$line' once"; exit 1; fi; \
-	    done; \
-	    sed -e "s/^  localparam int WAYS = 8;$$/  localparam int WAYS = $$model;/" \
-	        -e 's/^          if (set_value.way\[victim\].busy) begin$$/          if (victim >= WAYS || set_value.way[victim].busy) begin/' \
-	        tb/ref_model_pkg.sv > $$dir/ref_model_pkg.sv || exit 1; \
-	    echo "bench-ways: $$ways ways in the banks, $$model in the model copy $$dir/ref_model_pkg.sv"; \
+	    rm -rf $$dir; mkdir -p $$dir/tb; \
+	    cp tb/ref_model_pkg.sv tb/fisher_dir_tb.sv $$dir/tb/ || exit 1; \
+	    patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $$dir < tb/ways.patch || \
+	        { echo "bench-ways: tb/ways.patch no longer applies to the testbench"; exit 1; }; \
+	    line='  localparam int WAYS = 8;'; \
+	    if [ "$$(grep -cxF "$$line" $$dir/tb/ref_model_pkg.sv)" -ne 1 ]; then \
+	        echo "bench-ways: tb/ref_model_pkg.sv no longer holds '$$line' once"; exit 1; fi; \
+	    sed -i "s/^  localparam int WAYS = 8;$$/  localparam int WAYS = $$model;/" $$dir/tb/ref_model_pkg.sv || exit 1; \
+	    echo "bench-ways: $$ways ways in the banks, $$model in the model copy $$dir/tb/ref_model_pkg.sv"; \
 	    printf '%s\n' $(filter-out rtl/thermal_droop_sensor.sv,$(call design_files,fisher_dir)) \
 	        tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv tb/models/fakeregfile_128x64.sv \
 	        tb/models/sensor_model_pkg.sv tb/models/thermal_droop_sensor_model.sv \
-	        $$dir/ref_model_pkg.sv tb/fisher_dir_tb.sv tb/bank_ways.sv > $$dir/sources.txt; \
+	        $$dir/tb/ref_model_pkg.sv $$dir/tb/fisher_dir_tb.sv tb/bank_ways.sv > $$dir/sources.txt; \
 	    echo $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v > $$dir/libraries.txt; \
 	done
 	@( $(call run_bench_ways,6) ) & six=$$!; ( $(call run_bench_ways,7) ) & seven=$$!; \
@@ -337,6 +338,7 @@ signoff:
 	run python3 scripts/xcheck.py fisher_dir --netlist $(TOP)/final.v --netlist $(BANK)/final.v; \
 	run python3 scripts/scan_shift_check.py --top fisher_dir --netlist $(TOP)/final.v --netlist $(BANK)/final.v \
 	    --report fisher_dir=$(TOP)/place.log --report dir_bank=$(BANK)/place.log --out $(BUILD)/xcheck/scan_fisher_dir; \
+	run $(MAKE) --no-print-directory bench-ways; \
 	run $(MAKE) --no-print-directory handoff; \
 	run $(MAKE) --no-print-directory integration-tables TABLES_TOP=$(BUILD)/top/signoff-top \
 	    TABLES_BANK=$(BUILD)/flow/signoff-bank TABLES_FLAT=$(FLAT) TABLES_TOP_RUN=$(SIGNOFF_RUN) \
