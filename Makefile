@@ -27,7 +27,7 @@ SDC_fisher_dir ?= constraints/fisher_dir_func.sdc
 # Checks that make test runs, in order
 TEST_TARGETS := check-floorplan-cases test-check-floorplan-fisher_dir xcheck xcheck-cases scan-check-cases \
     check-targets-cases handoff-check-cases compare-views-cases check-top-kept-cases place-dir_bank eqcheck-dir_bank check-floorplan-dir_bank \
-    early-dir_bank early-synth-fisher_dir bench-ways
+    early-dir_bank early-synth-fisher_dir bench-ways view-corners-cases
 
 include tools/tools.mk
 -include flow/fisher_dir/top.mk
@@ -253,6 +253,34 @@ xcheck-cases:
 scan-check-cases:
 	sh scripts/scan_shift_cases.sh
 
+# Timing views ordered by corner
+# Each corner's view of a level is written in a session of its own. With
+# several corners loaded, the fast view would take the slow delays and hide
+# hold misses at the next level; this shows that every delay arc of each set
+# is faster at TT than at SS and at FF than at TT.
+.PHONY: view-corners view-corners-eco1 view-corners-cases
+view_corners = python3 scripts/view_corners.py --ss $(1)_ss.lib --tt $(1)_tt.lib --ff $(1)_ff.lib
+view-corners: $(BANK)/views/dir_bank_ss.lib $(TOP)/views/fisher_dir_ss.lib
+	$(call view_corners,$(BANK)/views/dir_bank)
+	$(call view_corners,$(TOP)/views/fisher_dir)
+	$(call view_corners,views/thermal_droop_sensor)
+
+view-corners-eco1: $(ECO1_BANK)/views/dir_bank_ss.lib
+	$(call view_corners,$(ECO1_BANK)/views/dir_bank)
+
+# Show that the check rejects a fast view that equals the slow one, and
+# passes the sensor's committed views
+view-corners-cases:
+	@mkdir -p $(BUILD)/ci
+	@if python3 scripts/view_corners.py --ss views/thermal_droop_sensor_ss.lib --tt views/thermal_droop_sensor_tt.lib \
+	    --ff views/thermal_droop_sensor_ss.lib > $(BUILD)/ci/view_corners_case.log 2>&1; then \
+	    cat $(BUILD)/ci/view_corners_case.log; echo "view-corners-cases: a fast view equal to the slow one passed"; exit 1; fi
+	@grep -q '^FAIL valid from clk (rising_edge) cell_rise' $(BUILD)/ci/view_corners_case.log || \
+	    { cat $(BUILD)/ci/view_corners_case.log; echo "view-corners-cases: not the failure expected"; exit 1; }
+	@$(call view_corners,views/thermal_droop_sensor) > $(BUILD)/ci/view_corners_sensor.log 2>&1 || \
+	    { cat $(BUILD)/ci/view_corners_sensor.log; echo "view-corners-cases: the sensor's views failed"; exit 1; }
+	@echo "view-corners-cases: the slow view as the fast one fails, and the sensor's views pass"
+
 # Slice testbench at six and seven ways on the simulator, outside the sign-off command
 # The simulator's parameter override reaches only the tops, so it sets the
 # width of tb/bank_ways.sv, which passes it on to the banks. The reference
@@ -340,6 +368,7 @@ signoff:
 	    --report fisher_dir=$(TOP)/place.log --report dir_bank=$(BANK)/place.log --out $(BUILD)/xcheck/scan_fisher_dir; \
 	run $(MAKE) --no-print-directory bench-ways; \
 	run $(MAKE) --no-print-directory handoff; \
+	run $(MAKE) --no-print-directory view-corners; \
 	run $(MAKE) --no-print-directory integration-tables TABLES_TOP=$(BUILD)/top/signoff-top \
 	    TABLES_BANK=$(BUILD)/flow/signoff-bank TABLES_FLAT=$(FLAT) TABLES_TOP_RUN=$(SIGNOFF_RUN) \
 	    TABLES_BANK_RUN=$(SIGNOFF_RUN) TABLES_FLAT_RUN=$(SIGNOFF_RUN); \
@@ -359,6 +388,7 @@ signoff:
 	run python3 scripts/scan_shift_check.py --top fisher_dir --netlist $(TOP)/final.v --netlist $(ECO1_BANK)/final.v \
 	    --report fisher_dir=$(TOP)/place.log --report dir_bank=$(BANK)/place.log --out $(ECO1_XCHECK)/scan_fisher_dir; \
 	run $(MAKE) --no-print-directory handoff-eco1; \
+	run $(MAKE) --no-print-directory view-corners-eco1; \
 	if [ -n "$$failed" ]; then printf "signoff: failed:$$failed\n"; exit 1; fi; echo "signoff: every step passed"
 
 # Constraints of the top on its synthesized netlist, for CI
