@@ -186,8 +186,9 @@ protocol models.
      - low
      - Each is settled in the interface specification.
      - ``test=errors``, ``test=protocol``, ``test=reset_apb`` and every run;
-       six or seven ways have no run (listed in the testbench's pending
-       list).
+       six and seven ways run all twelve runs from a patched copy of the
+       testbench (``make bench-ways``, run bench-ways-1), without layout or
+       sign-off.
    * - S1
      - A forward owes no counted acknowledgment, so the line is free while
        the owner's data is in flight: a later invalidation or recall
