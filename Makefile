@@ -375,6 +375,7 @@ signoff:
 	run $(MAKE) --no-print-directory eco1-source; \
 	run $(MAKE) --no-print-directory eco1-signoff-dir_bank; \
 	run $(MAKE) --no-print-directory eco1-eqcheck-dir_bank; \
+	run $(MAKE) --no-print-directory eco1-stage-cases; \
 	run $(MAKE) --no-print-directory eco1-compare-views-dir_bank; \
 	run $(MAKE) --no-print-directory eco1-signoff-fisher_dir; \
 	run $(MAKE) --no-print-directory eco1-check-top-kept; \

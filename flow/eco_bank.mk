@@ -8,7 +8,7 @@ ECO1_BANK := $(ECO1)/dir_bank
 ECO1_DESIGN := $(ECO1_SOURCE)/designs/dir_bank.json
 
 .PHONY: eco1-synth-dir_bank eco1-dir_bank eco1-views-dir_bank eco1-eqcheck-dir_bank eco1-compare-views-dir_bank \
-        compare-views-cases
+        compare-views-cases eco1-stage-cases eco1-stage-case-start eco1-stage-case-run
 
 # Synthesis of the patched bank
 eco1-synth-dir_bank: $(ECO1_BANK)/synth.v
@@ -36,6 +36,47 @@ $(ECO1_BANK)/final.def: private export ECO_START_SPEF := $(BANK)/final.spef
 $(ECO1_BANK)/final.def: $(ECO1_BANK)/eco.inputs
 	$(call run_pnr,dir_bank,eco)
 	@grep -E '^eco: (start|end|no router|router|[0-9]+ )' $(ECO1_BANK)/eco.log
+
+# Show that the ECO stage stops on start databases that it was not written for
+# Each case is a copy of the routed release bank with one change
+# (flow/dir_bank/eco_cases.tcl), and the ECO stage must fail on it with the
+# message given here.
+ECO1_CASES := $(ECO1)/cases
+ECO1_STAGE_CASES := missing_register seven_ways shared_cone clock_net
+eco1_case_message.missing_register := eco: no instance stage2_write$$_DFF_P_
+eco1_case_message.seven_ways := eco: the write-back OR is built for eight ways
+eco1_case_message.shared_cone := reaches ^g_way\[0\].u_way_ram.u_macro/(we_in|ce_in|wd_in
+eco1_case_message.clock_net := eco: the router changed the wiring of 1 clock nets
+
+eco1-stage-case-start: private BUILD = $(ECO1_CASES)/$(CASE)
+eco1-stage-case-start: private export ECO_CASE = $(CASE)
+eco1-stage-case-start: private export ECO_CASE_SOURCE = $(BANK)/final.odb
+eco1-stage-case-start:
+	$(call run_pnr,dir_bank,eco_cases)
+
+eco1-stage-case-run: private BUILD = $(ECO1_CASES)/$(CASE)
+eco1-stage-case-run: private export ECO_START = $(ECO1_CASES)/$(CASE)/dir_bank/start.odb
+eco1-stage-case-run: private export ECO_START_SPEF = $(BANK)/final.spef
+eco1-stage-case-run:
+	$(call run_pnr,dir_bank,eco)
+
+eco1-stage-cases: $(BANK)/final.odb $(BANK)/final.spef
+	@for case in $(ECO1_STAGE_CASES); do \
+	    rm -rf $(ECO1_CASES)/$$case; mkdir -p $(ECO1_CASES)/$$case; \
+	    $(MAKE) --no-print-directory eco1-stage-case-start CASE=$$case > $(ECO1_CASES)/$$case/start.out 2>&1 || \
+	        { cat $(ECO1_CASES)/$$case/start.out; echo "eco1-stage-cases: $$case: the bad start was not written"; exit 1; }; \
+	    if $(MAKE) --no-print-directory eco1-stage-case-run CASE=$$case > $(ECO1_CASES)/$$case/run.out 2>&1; then \
+	        echo "eco1-stage-cases: $$case: the ECO stage passed on a bad start"; exit 1; fi; \
+	done
+	@grep -qF '$(eco1_case_message.missing_register)' $(ECO1_CASES)/missing_register/dir_bank/eco.log || \
+	    { echo "eco1-stage-cases: missing_register failed without its message"; exit 1; }
+	@grep -qF '$(eco1_case_message.seven_ways)' $(ECO1_CASES)/seven_ways/dir_bank/eco.log || \
+	    { echo "eco1-stage-cases: seven_ways failed without its message"; exit 1; }
+	@grep -qF '$(eco1_case_message.shared_cone)' $(ECO1_CASES)/shared_cone/dir_bank/eco.log || \
+	    { echo "eco1-stage-cases: shared_cone failed without its message"; exit 1; }
+	@grep -qF '$(eco1_case_message.clock_net)' $(ECO1_CASES)/clock_net/dir_bank/eco.log || \
+	    { echo "eco1-stage-cases: clock_net failed without its message"; exit 1; }
+	@echo "eco1-stage-cases: the ECO stage stopped on each of $(words $(ECO1_STAGE_CASES)) bad starts with its message"
 
 # Stream the ECO bank as the release's final stage does
 $(ECO1_BANK)/final.gds: $(ECO1_BANK)/final.def scripts/merge_gds.py
