@@ -31,6 +31,80 @@ release 1.0).
        SIGNOFF PASS at ``dir_bank-eco1`` (also as a release run) and SIGNOFF
        OPEN at ``fisher_dir-eco1`` on one ``tool:`` row (the top's frozen
        table); every own script passed
+   * - 1.1.1
+     - 92da091
+     - signoff-4
+     - the layouts of release 1.1, byte for byte; release 1.0.1 SIGNOFF PASS
+       at both levels, also as release runs; ECO 1 as at release 1.1; every
+       own script passed, now with the six- and seven-way runs, the order of
+       the views by corner and the ECO stage's bad starts
+
+Release 1.1.1
+-------------
+
+Release 1.1.1 changes no RTL, layout script or constraint: its layouts are
+byte for byte those of release 1.1. It closes the last row of the pending
+list under which something failed, and adds two of the project's own checks.
+``make signoff`` on commit 92da091, in a fresh checkout whose build folder
+was empty, rebuilt release 1.0.1 and ECO 1 and ended with every step passed
+(runs/signoff-4.rst). That checkout lay outside the project's folder, so
+the command found no lock to compare there; the release runs below were made
+from a checkout of the same commit beside the lock, on the same build
+folder, and compared it.
+
+What changed:
+
+- ``make bench-ways`` runs the twelve testbench runs at six and seven ways
+  from copies of the testbench and its model patched by ``tb/ways.patch``,
+  and all 24 pass (runs/bench-ways-1.rst; tb/README.rst, Six and seven
+  ways). The pending row ``bench-ways`` is gone. ``make test`` and ``make
+  signoff`` run the target.
+- ``make view-corners`` checks that every delay table of the bank's, the
+  ECO bank's, the top's and the sensor's timing views is faster at TT than
+  at SS and at FF than at TT, so that no fast view carries the slow
+  corner's delays; ``make view-corners-cases`` shows it failing on the slow
+  view given as the fast one.
+- ``make eco1-stage-cases`` shows the ECO stage stopping, with the guard's
+  own message, on four copies of the routed bank that it was not written
+  for (runs/eco1-stage-cases-1.rst).
+- The top's frozen table of ECO 1 was tried again with the sign-off command
+  as installed, and refused in the same way (runs/eco1-frozen-2.rst); the
+  ``tool:`` row stays.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - signoff-4 (``make signoff``)
+     - Release run (``--release``)
+   * - ``dir_bank``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - ``fisher_dir``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - ``dir_bank-eco1``
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - ``fisher_dir-eco1``
+     - SIGNOFF OPEN, on ``fisher_dir-eco1:frozen`` (a ``tool:`` row)
+     - not run, since a release run admits nothing open
+   * - own scripts (flat timing, targets, floorplans, four-state reset, scan
+       shift, six and seven ways, hand-off views, view order, ECO
+       equivalence, ECO stage bad starts, view comparison, top kept)
+     - all passed
+     -
+
+The figures are those of release 1.1 (runs/signoff-4.rst).
+
+Open at this release: ``fisher_dir-eco1:frozen``, as at release 1.1. The
+weaknesses of release 1.1 stand, except that the ECO stage's structural
+guards and its clock-wire guard have now been seen to fail; the guards on
+``update_active``, on free sites and on router markers after the ECO have
+no bad case.
 
 Release 1.1
 -----------

@@ -407,3 +407,14 @@ named in the first column.
      - 0 markers
      - 5,900 (top), 7,218 / 7,220 (bank, release / ECO 1)
      - 32,470 (top), 9,080 / 9,084 (bank, release / ECO 1)
+   * - `signoff-4 <signoff-4.rst>`_
+     - 2026-12-21
+     - 92da091
+     - release 1.1.1: release 1.0.1 and ECO 1 from an empty build folder, final DEFs byte for byte signoff-3's; PASS at ``dir_bank``, ``fisher_dir`` and ``dir_bank-eco1``, OPEN at ``fisher_dir-eco1`` on its tool row; every own check passed, with the six- and seven-way runs, the view order and the ECO stage's bad starts
+     - +100.9 (top), +73.0 (bank), +87.0 (flat), the same for ECO 1
+     - 0
+     - +9.6 (FF, top), +10.0 (FF, bank), +9.7 (FF, flat)
+     - 2 gcells (top)
+     - 0 markers
+     - 5,900 (top), 7,218 / 7,220 (bank, release / ECO 1)
+     - 32,470 (top), 9,080 / 9,084 (bank, release / ECO 1)
