@@ -102,9 +102,10 @@ The figures are those of release 1.1 (runs/signoff-4.rst).
 
 Open at this release: ``fisher_dir-eco1:frozen``, as at release 1.1. The
 weaknesses of release 1.1 stand, except that the ECO stage's structural
-guards and its clock-wire guard have now been seen to fail; the guards on
-``update_active``, on free sites and on router markers after the ECO have
-no bad case.
+guards and its clock-wire guard have now been seen to fail; at this commit
+the guards on ``update_active``, on free sites and on router markers after
+the ECO had no bad case. The first two got one after the release
+(runs/eco1-stage-cases-2.rst); the router's markers still have none.
 
 Release 1.1
 -----------

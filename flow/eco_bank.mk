@@ -42,11 +42,13 @@ $(ECO1_BANK)/final.def: $(ECO1_BANK)/eco.inputs
 # (flow/dir_bank/eco_cases.tcl), and the ECO stage must fail on it with the
 # message given here.
 ECO1_CASES := $(ECO1)/cases
-ECO1_STAGE_CASES := missing_register seven_ways shared_cone clock_net
+ECO1_STAGE_CASES := missing_register seven_ways shared_cone clock_net two_update_active no_fill
 eco1_case_message.missing_register := eco: no instance stage2_write$$_DFF_P_
 eco1_case_message.seven_ways := eco: the write-back OR is built for eight ways
 eco1_case_message.shared_cone := reaches ^g_way\[0\].u_way_ram.u_macro/(we_in|ce_in|wd_in
 eco1_case_message.clock_net := eco: the router changed the wiring of 1 clock nets
+eco1_case_message.two_update_active := eco: 2 nets carry update_active
+eco1_case_message.no_fill := eco: no free sites for eco1_
 
 eco1-stage-case-start: private BUILD = $(ECO1_CASES)/$(CASE)
 eco1-stage-case-start: private export ECO_CASE = $(CASE)
@@ -68,14 +70,8 @@ eco1-stage-cases: $(BANK)/final.odb $(BANK)/final.spef
 	    if $(MAKE) --no-print-directory eco1-stage-case-run CASE=$$case > $(ECO1_CASES)/$$case/run.out 2>&1; then \
 	        echo "eco1-stage-cases: $$case: the ECO stage passed on a bad start"; exit 1; fi; \
 	done
-	@grep -qF '$(eco1_case_message.missing_register)' $(ECO1_CASES)/missing_register/dir_bank/eco.log || \
-	    { echo "eco1-stage-cases: missing_register failed without its message"; exit 1; }
-	@grep -qF '$(eco1_case_message.seven_ways)' $(ECO1_CASES)/seven_ways/dir_bank/eco.log || \
-	    { echo "eco1-stage-cases: seven_ways failed without its message"; exit 1; }
-	@grep -qF '$(eco1_case_message.shared_cone)' $(ECO1_CASES)/shared_cone/dir_bank/eco.log || \
-	    { echo "eco1-stage-cases: shared_cone failed without its message"; exit 1; }
-	@grep -qF '$(eco1_case_message.clock_net)' $(ECO1_CASES)/clock_net/dir_bank/eco.log || \
-	    { echo "eco1-stage-cases: clock_net failed without its message"; exit 1; }
+	@$(foreach case,$(ECO1_STAGE_CASES),grep -qF '$(eco1_case_message.$(case))' $(ECO1_CASES)/$(case)/dir_bank/eco.log || \
+	    { echo "eco1-stage-cases: $(case) failed without its message"; exit 1; };)
 	@echo "eco1-stage-cases: the ECO stage stopped on each of $(words $(ECO1_STAGE_CASES)) bad starts with its message"
 
 # Stream the ECO bank as the release's final stage does

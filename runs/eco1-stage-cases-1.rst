@@ -40,7 +40,6 @@ byte that of signoff-2):
 ``make signoff`` runs the cases after the ECO's equivalence check. They need
 the routed release bank, so CI, which routes no bank, does not run them.
 
-Not covered by a case: the guard on the number of nets found for
-``update_active`` (two or none), the lookups of a pin without a net, the
-search for free sites, and the router's markers and antenna violations after
-the ECO's routing.
+Not covered by a case: the lookups of a pin without a net, and the
+router's markers and antenna violations after the ECO's routing. The guards
+on ``update_active`` and on free sites got cases later (eco1-stage-cases-2).

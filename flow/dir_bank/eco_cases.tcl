@@ -51,6 +51,55 @@ switch $case {
         $net setSigType CLOCK
         puts "eco_cases: [$net getName] marked as a clock net"
     }
+    two_update_active {
+        # A second OR of stage2_valid and stage2_write held low, so that the
+        # query for update_active finds two nets
+        set trees {}
+        foreach register {{stage2_valid$_SDFF_PP0_} {stage2_write$_DFF_P_}} {
+            set nets [list [[[instance $register] findITerm QN] getNet]]
+            for {set i 0} {$i < [llength $nets]} {incr i} {
+                foreach iterm [[lindex $nets $i] getITerms] {
+                    set inst [$iterm getInst]
+                    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+                    foreach output [$inst getITerms] {
+                        if {[$output isOutputSignal]} { lappend nets [$output getNet] }
+                    }
+                }
+            }
+            lappend trees $nets
+        }
+        set found {}
+        foreach inst [$block getInsts] {
+            if {![string match OR2x* [[$inst getMaster] getName]]} continue
+            set inputs [lmap name {A B} { [$inst findITerm $name] getNet }]
+            if {([lindex $inputs 0] in [lindex $trees 0] && [lindex $inputs 1] in [lindex $trees 1]) ||
+                ([lindex $inputs 1] in [lindex $trees 0] && [lindex $inputs 0] in [lindex $trees 1])} {
+                lappend found $inst
+            }
+        }
+        if {[llength $found] != 1} { error "eco_cases: [llength $found] ORs of stage2_valid and stage2_write" }
+        set original [lindex $found 0]
+        set copy [odb::dbInst_create $block [$original getMaster] eco_case_update_active]
+        foreach name {A B} {
+            [$copy findITerm $name] connect [[$original findITerm $name] getNet]
+        }
+        [$copy findITerm Y] connect [odb::dbNet_create $block eco_case_update_active_y]
+        $copy setLocation {*}[$original getLocation]
+        $copy setPlacementStatus PLACED
+        puts "eco_cases: [$copy getName] copies [$original getName]"
+    }
+    no_fill {
+        # A bank without fill or decap cells, where the ECO's cells have no
+        # free sites
+        set count 0
+        foreach inst [$block getInsts] {
+            if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+                odb::dbInst_destroy $inst
+                incr count
+            }
+        }
+        puts "eco_cases: $count fill and decap cells removed"
+    }
     default {
         error "eco_cases: unknown case $case"
     }
