@@ -16,9 +16,24 @@ folder, with the configuration as committed in release 1.1:
 The ECO's top DEF (``build/eco1/fisher_dir/final.def``) and the release's
 (``build/fisher_dir/final.def``) are two files with the same content
 (``cmp`` finds no difference), so the command still compares the layouts
-rather than their paths and refuses a start equal to the final layout. The
-row stays open with its reason, and ``make eco1-check-top-kept`` still
-stands in for it.
+rather than their paths and refuses a start equal to the final layout.
+
+A second try named the release's routed database itself as the start
+(``build/fisher_dir/final.odb``, in a configuration copied outside the
+repository and deleted after the run), which is not the final DEF's file or
+format. The command stopped again, now reading it:
+
+.. code-block:: text
+
+   OPEN  frozen       0 of 1 items passed, 16 s
+           error run: openroad exited with 1: Error: incompatible database schema revision 0.139 > 0.129
+
+The layout tool writes a newer database schema than the command's own
+reader takes, so the command can judge the top's frozen table only from a
+DEF, and a DEF of the top of this ECO equals its start. With the first try
+in eco1-signoff-1 (the released DEF itself as the final layout) these are
+three recorded attempts. The row stays open with its reason, and
+``make eco1-check-top-kept`` still stands in for it.
 
 The same day's notes on the sign-off flow warn that a partition's timing
 views must be written one corner to a session, and without a driving cell on
