@@ -477,13 +477,29 @@ foreach name $trimmed {
 }
 set touched [concat $rerouted $trimmed]
 global_route -end_incremental -congestion_report_file $build_dir/eco_congestion.rpt
-detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1
+# The ECO's nets route clean in two iterations. One that still has markers
+# after the fourth will not converge (a bad start spun through 64 iterations
+# in 18 minutes), so the router stops there and the marker guard below fails.
+detailed_route -output_drc $build_dir/eco_drc.rpt -verbose 1 -droute_end_iter 4
 global_connect
 
-# Check the router's markers and the antennas again
+# Check the router's markers, and the antennas where the kit has rules
+# The kit's technology LEF has no antenna rules, as the route stages say, so
+# an antenna check would find nothing by construction: the stage then says
+# that it checked none rather than counting zero violations.
 set markers [file size $build_dir/eco_drc.rpt]
-set antennas [check_antennas -report_file $build_dir/eco_antennas.rpt]
-note "[expr {$markers ? "router markers left, see eco_drc.rpt" : "no router markers"}], $antennas antenna violations"
+note [expr {$markers ? "router markers left, see eco_drc.rpt" : "no router markers"}]
+set antenna_layers [lmap layer [[$db getTech] getLayers] {
+    if {![$layer hasDefaultAntennaRule] && ![$layer hasOxide2AntennaRule]} continue
+    $layer getName
+}]
+if {[llength $antenna_layers]} {
+    set antennas [check_antennas -report_file $build_dir/eco_antennas.rpt]
+    note "$antennas antenna violations"
+} else {
+    set antennas 0
+    note "antennas not checked: the technology LEF has no antenna rules"
+}
 
 # Save before extraction, which drops the router's patches
 write_db $build_dir/final.odb
@@ -550,4 +566,5 @@ foreach bterm [$block getBTerms] {
 write_verilog $build_dir/final_noscan.v
 
 if {[llength $clock_changed]} { error "eco: the router changed the wiring of [llength $clock_changed] clock nets" }
-if {$markers || $antennas} { error "eco: the routed ECO has router markers or antenna violations" }
+if {$markers} { error "eco: the routed ECO has router markers, see eco_drc.rpt" }
+if {$antennas} { error "eco: the routed ECO has $antennas antenna violations" }

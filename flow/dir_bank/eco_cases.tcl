@@ -100,6 +100,19 @@ switch $case {
         }
         puts "eco_cases: $count fill and decap cells removed"
     }
+    blocked_pin {
+        # A routing obstruction on M2 and M3 over the D pin of a write-back
+        # register, whose net the ECO routes anew, so that the router cannot
+        # reach the pin without a violation
+        set iterm [[instance {stage2_writeback\[0\]$_DFF_P_}] findITerm D]
+        set box [$iterm getBBox]
+        set tech [[ord::get_db] getTech]
+        foreach name {M2 M3} {
+            odb::dbObstruction_create $block [$tech findLayer $name] \
+                [expr {[$box xMin] - 20}] [expr {[$box yMin] - 20}] [expr {[$box xMax] + 20}] [expr {[$box yMax] + 20}]
+        }
+        puts "eco_cases: M2 and M3 obstructed over [[$iterm getInst] getName] D at ([$box xMin] [$box yMin]) ([$box xMax] [$box yMax])"
+    }
     default {
         error "eco_cases: unknown case $case"
     }
