@@ -26,11 +26,22 @@ $(ECO1_TOP)/final.gds: $(ECO1_TOP)/final.def $(ECO1_BANK)/final.gds $(ECO1_BANK)
 	    || { cat $(ECO1_TOP)/final_gds.log; exit 1; }
 	@tail -3 $(ECO1_TOP)/final_gds.log
 
+# The released top's database in the sign-off command's schema, as the
+# start of the top's [frozen] table (OpenROAD's own reader and writer; see
+# flow/fisher_dir/start_db.tcl)
+# The macros' LEF are those that the top's layout read.
+$(ECO1_TOP)/start.odb: $(TOP)/final.def $(BANK)/views/dir_bank_ss.lib $(QUEUE_LEF) flow/fisher_dir/start_db.tcl
+	@mkdir -p $(ECO1_TOP)
+	env LEF_FILES='$(call kit_lefs,none) $(abspath $(QUEUE_LEF) $(BANK)/views/dir_bank.lef views/thermal_droop_sensor.lef)' \
+	    START_DEF=$(TOP)/final.def START_DB=$@ openroad -no_init -no_splash -exit -threads $(THREADS) \
+	    -log $(ECO1_TOP)/start_db.log flow/fisher_dir/start_db.tcl > /dev/null 2>&1 \
+	    || { tail -20 $(ECO1_TOP)/start_db.log; exit 1; }
+
 # Whole sign-off runs of the ECO, bank first
 eco1-signoff-dir_bank: eco1-synth-dir_bank eco1-dir_bank eco1-views-dir_bank
 	signoff run signoff/dir_bank_eco1.toml --out $(ECO1_SIGNOFF_BANK) -j $(THREADS) $(SIGNOFF_FLAGS)
 
-eco1-signoff-fisher_dir: eco1-final-fisher_dir
+eco1-signoff-fisher_dir: eco1-final-fisher_dir $(ECO1_TOP)/start.odb
 	signoff run signoff/fisher_dir_eco1.toml --out $(ECO1_SIGNOFF_TOP) -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # Flat timing and the own targets on the ECO's sign-off output
@@ -44,8 +55,8 @@ eco1-check-targets:
 include flow/handoff_eco1.mk
 
 # The ECO's top is the released top, as both sign-off runs read it
-# This stands in for the top's [frozen] table, which the sign-off command
-# refuses when the final layout equals its start.
+# Beside the top's [frozen] table, this shows that both runs read one top:
+# the release's DEF, and the ECO's copy of it, are the same bytes.
 .PHONY: eco1-check-top-kept check-top-kept-cases
 eco1-check-top-kept:
 	python3 scripts/check_top_kept.py --release $(BUILD)/top/signoff-top --eco $(ECO1_SIGNOFF_TOP)

@@ -18,9 +18,13 @@ def = "build/eco1/fisher_dir/final.def"
 gds = "build/eco1/fisher_dir/final.gds"
 
 # The whole top database stays the release's: the ECO's DEF is a copy of it,
-# and only the GDS is merged again with the ECO bank's layout.
+# and only the GDS is merged again with the ECO bank's layout. The start is
+# the released top's routed layout as a database in the schema that the
+# sign-off command reads, written from the release's DEF by
+# flow/fisher_dir/start_db.tcl (make writes it before this run); the command
+# refuses the release's DEF itself, which equals the final layout.
 [frozen]
-start = "build/fisher_dir/final.def"
+start = "build/eco1/fisher_dir/start.odb"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
 reason = "ECO 1 changes the bank only; the top's cells, wires and pins are those of release 1.0.1"
