@@ -42,13 +42,14 @@ $(ECO1_BANK)/final.def: $(ECO1_BANK)/eco.inputs
 # (flow/dir_bank/eco_cases.tcl), and the ECO stage must fail on it with the
 # message given here.
 ECO1_CASES := $(ECO1)/cases
-ECO1_STAGE_CASES := missing_register seven_ways shared_cone clock_net two_update_active no_fill blocked_pin
+ECO1_STAGE_CASES := missing_register seven_ways shared_cone clock_net two_update_active no_fill open_pin blocked_pin
 eco1_case_message.missing_register := eco: no instance stage2_write$$_DFF_P_
 eco1_case_message.seven_ways := eco: the write-back OR is built for eight ways
 eco1_case_message.shared_cone := reaches ^g_way\[0\].u_way_ram.u_macro/(we_in|ce_in|wd_in
 eco1_case_message.clock_net := eco: the router changed the wiring of 1 clock nets
 eco1_case_message.two_update_active := eco: 2 nets carry update_active
 eco1_case_message.no_fill := eco: no free sites for eco1_
+eco1_case_message.open_pin := eco: stage2_valid$$_SDFF_PP0_/QN is not connected
 eco1_case_message.blocked_pin := eco: the routed ECO has router markers, see eco_drc.rpt
 
 eco1-stage-case-start: private BUILD = $(ECO1_CASES)/$(CASE)

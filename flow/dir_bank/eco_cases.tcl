@@ -100,6 +100,12 @@ switch $case {
         }
         puts "eco_cases: $count fill and decap cells removed"
     }
+    open_pin {
+        # A named register's output left without a net, so that the ECO's
+        # lookup of the pin finds nothing
+        [[instance {stage2_valid$_SDFF_PP0_}] findITerm QN] disconnect
+        puts "eco_cases: stage2_valid QN disconnected"
+    }
     blocked_pin {
         # A routing obstruction on M2 and M3 over the D pin of a write-back
         # register, whose net the ECO routes anew, so that the router cannot
