@@ -351,8 +351,10 @@ fix and the test or run that covers it.
      - ``make eco1-compare-views-dir_bank`` (every port arc within 2.66 ps,
        insertion within 0.01 ps); the top's ECO sign-off; the ECO's flat
        timing and target check in ``make signoff``. The top's ``[frozen]``
-       table is refused by the sign-off command when the top is unchanged, so
-       ``make eco1-check-top-kept`` stands in (a pending row).
+       table starts from the released top as a database that the sign-off
+       command reads, and passes 25 of 25 items (eco1-frozen-3, signoff-6);
+       ``make eco1-check-top-kept`` shows that both top runs read the same
+       DEF.
    * - E5
      - ``make signoff`` must rebuild every level, ECOs included, and a 1.0
        rebuild and an ECO rebuild that write the same paths overwrite each

@@ -38,6 +38,73 @@ release 1.0).
        at both levels, also as release runs; ECO 1 as at release 1.1; every
        own script passed, now with the six- and seven-way runs, the order of
        the views by corner and the ECO stage's bad starts
+   * - 1.1.2
+     - 9c7a536
+     - signoff-6
+     - the layouts of release 1.1, byte for byte; SIGNOFF PASS at
+       ``dir_bank``, ``fisher_dir``, ``dir_bank-eco1`` and
+       ``fisher_dir-eco1``, each as a release run inside the one ``make
+       signoff``; every own script passed; nothing pending
+
+Release 1.1.2
+-------------
+
+Release 1.1.2 changes no RTL, constraint or limit, and its final DEFs
+are byte for byte those of releases 1.1 and 1.1.1. It closes the last
+pending row, so that ECO 1 is signed off at both levels, and gives the ECO
+stage's last guards a bad case each. ``make signoff SIGNOFF_FLAGS=--release``
+on commit 9c7a536, from an empty build folder in the checkout beside the
+lock, on a machine that had replaced the previous one, ran all four
+configurations as release runs and every own script, and ended with every
+step passed (runs/signoff-6.rst). An earlier run on that machine, stopped
+after the release's bank and top layouts, had already rebuilt both final
+DEFs byte for byte (runs/signoff-5.rst).
+
+What changed:
+
+- The top's ``[frozen]`` table of ECO 1 starts from the released top as a
+  database in the schema that the sign-off command reads, written from the
+  release's routed DEF by OpenROAD (``flow/fisher_dir/start_db.tcl``). The
+  command had refused the release's DEF, which the ECO's top DEF equals, and
+  could not read the place-and-route tool's newer database. The table passed
+  its 25 items (runs/eco1-frozen-3.rst), the ``tool:`` row
+  ``fisher_dir-eco1:frozen`` is gone, and the pending list is empty.
+- The ECO stage has a bad start for its router-marker guard
+  (``blocked_pin``, a routing obstruction over a pin that the ECO routes
+  to) and for its lookup of a register pin without a net (``open_pin``):
+  eight cases in all (runs/eco1-stage-cases-3.rst). The router runs at most
+  four iterations in the ECO stage, where the ECO's nets need two.
+- The ECO stage no longer counts antenna violations in a kit without
+  antenna rules, where the count was zero by construction; it logs that no
+  antenna check was made.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - signoff-6 (``make signoff`` with ``--release``)
+   * - ``dir_bank``
+     - SIGNOFF PASS, 28 passed
+   * - ``fisher_dir``
+     - SIGNOFF PASS, 30 passed
+   * - ``dir_bank-eco1``
+     - SIGNOFF PASS, 30 passed
+   * - ``fisher_dir-eco1``
+     - SIGNOFF PASS, 31 passed (``frozen`` 25 of 25)
+   * - own scripts (flat timing, targets, floorplans, four-state reset, scan
+       shift, six and seven ways, hand-off views, view order, ECO
+       equivalence, ECO stage bad starts, view comparison, top kept), on the
+       release and on ECO 1
+     - all passed
+
+The figures are those of release 1.1 (runs/signoff-6.rst). Open at this
+release: nothing in the pending list. What rests on estimates and the known
+weaknesses are those of release 1.0.1 and 1.1, below, except that every
+guard of the ECO stage but the antenna guard, which this kit's rules leave
+unexercised, has now been seen to fail.
 
 Release 1.1.1
 -------------

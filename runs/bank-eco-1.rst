@@ -103,7 +103,9 @@ of the gaps left is named ``ECO1_FILLER_*`` (57 cells).
 
 A net that gained a pin (56, the 20 new ones among them) was routed anew,
 and a net that only lost pins (6) kept its wire for the router to cut. The
-router ended with no marker and the antenna check found no violation. A
+router ended with no marker and the antenna check found no violation
+(which it could not find: the kit has no antenna rules, and since release
+1.1.2 the stage says that it made no antenna check; runs/eco1-stage-cases-3.rst). A
 check of the wiring for opens and loose ends, run once by hand on the final
 database outside the stage, found none. It also moved wires of 9 nets that the ECO did
 not touch (``_02822_``, ``_04681_``, ``_04708_``, ``_06511_``, ``net1029``,

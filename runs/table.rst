@@ -418,3 +418,25 @@ named in the first column.
      - 0 markers
      - 5,900 (top), 7,218 / 7,220 (bank, release / ECO 1)
      - 32,470 (top), 9,080 / 9,084 (bank, release / ECO 1)
+   * - `signoff-5 <signoff-5.rst>`_
+     - 2026-12-21
+     - dd629de
+     - release 1.1.1 on a new machine, stopped during the top's sign-off: ``dir_bank`` SIGNOFF PASS with the lock compared, both release DEFs byte for byte signoff-4's
+     - +73.0 (bank)
+     - 0
+     - +10.0 (FF, bank)
+     - 2 gcells (top)
+     - 0 markers
+     - 5,900 (top), 7,218 (bank)
+     - 32,470 (top), 9,080 (bank)
+   * - `signoff-6 <signoff-6.rst>`_
+     - 2026-12-21
+     - 9c7a536
+     - release 1.1.2: release 1.0.1 and ECO 1 from an empty build folder, every sign-off run a release run; PASS at ``dir_bank``, ``fisher_dir``, ``dir_bank-eco1`` and ``fisher_dir-eco1``; every own check passed; final DEFs byte for byte signoff-4's
+     - +100.9 (top), +73.0 (bank), +87.0 (flat), the same for ECO 1
+     - 0
+     - +9.6 (FF, top), +10.0 (FF, bank), +9.7 (FF, flat)
+     - 2 gcells (top)
+     - 0 markers
+     - 5,900 (top), 7,218 / 7,220 (bank, release / ECO 1)
+     - 32,470 (top), 9,080 / 9,084 (bank, release / ECO 1)
