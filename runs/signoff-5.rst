@@ -1,5 +1,5 @@
-signoff-5: release 1.1.1 on a new machine, stopped after the release's bank
-==========================================================================
+signoff-5: release 1.1.1 on a new machine, stopped during the top's sign-off
+============================================================================
 
 The machine was replaced before this session, and no build folder of an
 earlier session was left. ``make signoff SIGNOFF_RUN=signoff-5`` was started
