@@ -2,6 +2,7 @@
 
 source flow/common/platform.tcl
 source flow/common/scan.tcl
+source flow/common/layout.tcl
 set block $::env(BLOCK)
 set build_dir $::env(BUILD_DIR)
 set vts $::env(VTS)

@@ -27,30 +27,8 @@ foreach inst [$block_db getInsts] {
 # The top balances its port registers to the mean arrival at the bank's
 # port registers. On leaves shared with the rest of the bank they spread
 # over 30 ps at SS; one buffer at their centre, whose branch the tree
-# builder balances against the rest, keeps them together.
-proc port_registers {net input_side} {
-    set registers {}
-    set seen {}
-    set pending [list $net]
-    while {[llength $pending]} {
-        set pending [lassign $pending net]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {$inst in $seen || $input_side != [$iterm isInputSignal]} continue
-            lappend seen $inst
-            if {[[$inst getMaster] findMTerm CLK] ne "NULL"} {
-                lappend registers $inst
-                continue
-            }
-            foreach next [$inst getITerms] {
-                if {[$next isInputSignal] == $input_side || [$next getNet] eq "NULL"} continue
-                if {[[$next getMTerm] getSigType] in {POWER GROUND}} continue
-                lappend pending [$next getNet]
-            }
-        }
-    }
-    return $registers
-}
+# builder balances against the rest, keeps them together. port_registers
+# (flow/common/layout.tcl) follows each port to its registers.
 set clock_net [[$block_db findBTerm clk] getNet]
 set port_flops {}
 foreach bterm [$block_db getBTerms] {

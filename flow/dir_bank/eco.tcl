@@ -434,13 +434,7 @@ foreach cell $added {
 }
 
 # Fill the gaps left, in the release's order of fill cells
-set fill_cells {}
-foreach vt $vts {
-    foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fill_cells $size[cell_suffix $vt]
-    }
-}
-filler_placement -prefix ECO1_FILLER_ $fill_cells
+filler_placement -prefix ECO1_FILLER_ [fill_masters]
 global_connect
 check_placement
 

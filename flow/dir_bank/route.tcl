@@ -33,16 +33,7 @@ report_stage global_route_repaired
 check_antennas -report_file $build_dir/route_antennas.rpt
 
 # Fill the rows in every flavour and join the fill to the rails
-# Each flavour has its own implant layer, so a gap beside a cell takes fill
-# of that cell's flavour. Decaps go first, because narrow fill alone gave
-# about 120,000 instances against some 17,000.
-set fill_cells {}
-foreach vt $vts {
-    foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fill_cells $size[cell_suffix $vt]
-    }
-}
-filler_placement $fill_cells
+filler_placement [fill_masters]
 global_connect
 check_placement
 

@@ -9,6 +9,10 @@ set core_height 89.64
 set core_margin 1.08
 set way_master fakeram_256x64
 set lru_master fakeram7_256x32
+
+# Hardened blocks
+# The bank places none of its own.
+set hard_blocks {}
 set way_channel 14.0
 set way_pair_gap 2.16
 set inner_channel 14.0

@@ -26,33 +26,9 @@ read_sdc constraints/${bank_master}_func.sdc
 set_propagated_clock [all_clocks]
 read_spef $bank_views/${bank_master}_$name.spef
 
-# Follow a port through buffers and inverters to its registers
-proc port_registers {net input_side} {
-    set registers {}
-    set seen {}
-    set pending [list $net]
-    while {[llength $pending]} {
-        set pending [lassign $pending net]
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            if {$inst in $seen || $input_side != [$iterm isInputSignal]} continue
-            lappend seen $inst
-            if {[[$inst getMaster] findMTerm CLK] ne "NULL"} {
-                lappend registers $inst
-                continue
-            }
-            foreach next [$inst getITerms] {
-                if {[$next isInputSignal] == $input_side || [$next getNet] eq "NULL"} continue
-                if {[[$next getMTerm] getSigType] in {POWER GROUND}} continue
-                lappend pending [$next getNet]
-            }
-        }
-    }
-    return $registers
-}
-
 # Average the clock arrival at the registers of the functional ports
 # Scan ports are left out, because their registers are the chain ends.
+# port_registers (flow/common/layout.tcl) follows each port to them.
 set arrivals {}
 foreach bterm [[ord::get_db_block] getBTerms] {
     set port [$bterm getName]

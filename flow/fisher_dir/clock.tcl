@@ -2,14 +2,9 @@
 
 source flow/common/setup.tcl
 read_kit_lefs
-read_lef $bank_views/$bank_master.lef
-read_lef $sensor_views/$sensor_master.lef
+read_hard_block_lefs
 read_kit_libs {SS FF}
-foreach corner {SS FF} {
-    set name [string tolower $corner]
-    read_liberty -corner $corner $bank_views/${bank_master}_$name.lib
-    read_liberty -corner $corner $sensor_views/${sensor_master}_$name.lib
-}
+read_hard_block_libs {SS FF}
 read_db $build_dir/place.odb
 read_constraints
 set_layers

@@ -6,11 +6,9 @@ set name [string tolower $corner]
 set views_dir $build_dir/views
 file mkdir $views_dir
 read_kit_lefs
-read_lef $bank_views/$bank_master.lef
-read_lef $sensor_views/$sensor_master.lef
+read_hard_block_lefs
 read_kit_libs $corner
-read_liberty $bank_views/${bank_master}_$name.lib
-read_liberty $sensor_views/${sensor_master}_$name.lib
+read_hard_block_libs $corner
 read_db $build_dir/final.odb
 
 # Extract this corner's parasitics

@@ -2,11 +2,9 @@
 
 source flow/common/setup.tcl
 read_kit_lefs
-read_lef $bank_views/$bank_master.lef
-read_lef $sensor_views/$sensor_master.lef
+read_hard_block_lefs
 read_kit_libs SS
-read_liberty $bank_views/${bank_master}_ss.lib
-read_liberty $sensor_views/${sensor_master}_ss.lib
+read_hard_block_libs SS
 read_db $build_dir/floorplan.odb
 read_constraints
 set_layers

@@ -3,14 +3,9 @@
 source flow/common/setup.tcl
 source flow/fisher_dir/checks.tcl
 read_kit_lefs
-read_lef $bank_views/$bank_master.lef
-read_lef $sensor_views/$sensor_master.lef
+read_hard_block_lefs
 read_kit_libs {SS FF}
-foreach corner {SS FF} {
-    set name [string tolower $corner]
-    read_liberty -corner $corner $bank_views/${bank_master}_$name.lib
-    read_liberty -corner $corner $sensor_views/${sensor_master}_$name.lib
-}
+read_hard_block_libs {SS FF}
 read_db $build_dir/clock.odb
 set ::clock_tree_built 1
 read_constraints
@@ -74,15 +69,7 @@ report_stage global_route_repaired
 check_antennas -report_file $build_dir/route_antennas.rpt
 
 # Fill the rows in every flavour and join the fill to the rails
-# Each flavour has its own implant layer, so a gap takes fill of its
-# neighbour's flavour. Decaps go first to keep the instance count down.
-set fill_cells {}
-foreach vt $vts {
-    foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fill_cells $size[cell_suffix $vt]
-    }
-}
-filler_placement $fill_cells
+filler_placement [fill_masters]
 global_connect
 check_placement
 

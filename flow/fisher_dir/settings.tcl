@@ -11,6 +11,10 @@ set sensor_master thermal_droop_sensor
 set sensor_views views
 set queue_master fakeregfile_128x64
 
+# Hardened blocks, as pairs of view folder and master, in the order in
+# which every stage reads their views
+set hard_blocks [list $bank_views $bank_master $sensor_views $sensor_master]
+
 # Floorplan
 # The die is two bank widths and the spine wide, and 1.2 times less tall.
 # The spine is an odd number of half M5 pitches, so that the east copies
