@@ -27,7 +27,7 @@ SDC_fisher_dir ?= constraints/fisher_dir_func.sdc
 # Checks that make test runs, in order
 TEST_TARGETS := check-floorplan-cases test-check-floorplan-fisher_dir xcheck xcheck-cases scan-check-cases \
     check-targets-cases handoff-check-cases compare-views-cases check-top-kept-cases place-dir_bank eqcheck-dir_bank check-floorplan-dir_bank \
-    early-dir_bank early-synth-fisher_dir bench-ways view-corners-cases
+    early-dir_bank early-synth-fisher_dir bench-ways view-corners-cases merge-gds-cases
 
 include tools/tools.mk
 -include flow/fisher_dir/top.mk
@@ -131,6 +131,29 @@ $(BANK)/final.gds: $(BANK)/final.def scripts/merge_gds.py
 	    --allow-empty 'fakeram.*' --out $@ > $(BANK)/final_gds.log \
 	    || { cat $(BANK)/final_gds.log; exit 1; }
 	@tail -3 $(BANK)/final_gds.log
+
+# Show that the merge rejects a block that is not placed, a block GDS
+# without the block's cell (whose cell then also has no layout) and a cell
+# without a layout, and passes the same layout once its SRAMs may stay empty
+.PHONY: merge-gds-cases
+merge_case = python3 scripts/merge_gds.py --def tests/cases/merge_bad.def --top merge_bad \
+    --tech $(call kit_value,klayout_tech) $(addprefix --lef ,$(call kit_lefs,dir_bank)) \
+    $(addprefix --gds ,$(call kit_cell_gds))
+merge-gds-cases:
+	@mkdir -p $(BUILD)/ci
+	@if $(merge_case) --block dir_bank=$(firstword $(call kit_cell_gds)) \
+	    --block fakeram_256x64=$(firstword $(call kit_cell_gds)) \
+	    --out $(BUILD)/ci/merge_bad.gds > $(BUILD)/ci/merge_bad.log 2>&1; then \
+	    cat $(BUILD)/ci/merge_bad.log; echo "merge-gds-cases: the bad layout passed"; exit 1; fi
+	@for message in 'no instance of block dir_bank' 'has no cell fakeram_256x64' 'fakeram7_256x32 has no layout' \
+	    'fakeram_256x64 has no layout'; do \
+	    grep -q "ERROR.*$$message" $(BUILD)/ci/merge_bad.log || \
+	    { cat $(BUILD)/ci/merge_bad.log; echo "merge-gds-cases: no error '$$message'"; exit 1; }; done
+	@grep -q '^merge: 4 errors$$' $(BUILD)/ci/merge_bad.log || \
+	    { cat $(BUILD)/ci/merge_bad.log; echo "merge-gds-cases: not the four errors expected"; exit 1; }
+	@$(merge_case) --allow-empty 'fakeram.*' --out $(BUILD)/ci/merge_good.gds > $(BUILD)/ci/merge_good.log 2>&1 || \
+	    { cat $(BUILD)/ci/merge_good.log; echo "merge-gds-cases: the layout with empty SRAMs failed"; exit 1; }
+	@echo "merge-gds-cases: the three faults fail with their four errors, and the layout passes with its SRAMs left empty"
 
 # Bank views for the top, one session a corner
 views-dir_bank: $(BANK)/views/dir_bank_ss.lib

@@ -17,9 +17,9 @@ $(ECO1_TOP)/final.def: $(TOP)/final.def
 	@mkdir -p $(ECO1_TOP)
 	cp $< $@
 
-$(ECO1_TOP)/final.gds: $(ECO1_TOP)/final.def $(ECO1_BANK)/final.gds $(ECO1_BANK)/views/dir_bank_ss.lib scripts/merge_top_gds.py
+$(ECO1_TOP)/final.gds: $(ECO1_TOP)/final.def $(ECO1_BANK)/final.gds $(ECO1_BANK)/views/dir_bank_ss.lib scripts/merge_gds.py
 	@mkdir -p $(ECO1_TOP)
-	python3 scripts/merge_top_gds.py --def $(ECO1_TOP)/final.def --top fisher_dir --tech $(call kit_value,klayout_tech) \
+	python3 scripts/merge_gds.py --def $(ECO1_TOP)/final.def --top fisher_dir --tech $(call kit_value,klayout_tech) \
 	    $(addprefix --lef ,$(call kit_lefs,fisher_dir) $(abspath $(ECO1_BANK)/views/dir_bank.lef views/thermal_droop_sensor.lef)) \
 	    $(addprefix --gds ,$(call kit_cell_gds)) --block dir_bank=$(ECO1_BANK)/final.gds \
 	    --allow-empty 'fakeram.*|fakeregfile.*|thermal_droop_sensor' --out $@ > $(ECO1_TOP)/final_gds.log \

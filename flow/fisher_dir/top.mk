@@ -107,9 +107,9 @@ $(TOP)/final.def: $(TOP)/final.inputs
 # The bank's GDS is read as it stands and never rebuilt from here, since its
 # own flow and sign-off own it. The LEF paths are absolute, because the DEF
 # reader looks for relative ones beside the DEF.
-$(TOP)/final.gds: $(TOP)/final.def scripts/merge_top_gds.py
+$(TOP)/final.gds: $(TOP)/final.def scripts/merge_gds.py
 	@test -f $(BANK_GDS) || { echo "final-fisher_dir: $(BANK_GDS) is missing"; exit 1; }
-	python3 scripts/merge_top_gds.py --def $< --top fisher_dir --tech $(call kit_value,klayout_tech) \
+	python3 scripts/merge_gds.py --def $< --top fisher_dir --tech $(call kit_value,klayout_tech) \
 	    $(addprefix --lef ,$(call kit_lefs,fisher_dir) $(abspath $(BANK_VIEWS)/dir_bank.lef views/thermal_droop_sensor.lef)) \
 	    $(addprefix --gds ,$(call kit_cell_gds)) --block dir_bank=$(BANK_GDS) \
 	    --allow-empty 'fakeram.*|fakeregfile.*|thermal_droop_sensor' --out $@ > $(TOP)/final_gds.log \
