@@ -1,4 +1,24 @@
 // Behavioural model of the 256x32 single-port SRAM
+
+// Backdoor bit flips
+// A testbench sets address and mask and then advances serial. Every instance applies the flip
+// to its own array at its next clock edge, so that the request needs no instance name, which a
+// flattened netlist would change.
+package fakeram7_256x32_backdoor;
+
+  // Flips requested since time zero, and the last one
+  int unsigned serial = 0;
+  bit [7:0] address = '0;
+  bit [31:0] mask = '0;
+
+  function automatic void flip(bit [7:0] word_address, bit [31:0] bits);
+    address = word_address;
+    mask = bits;
+    serial++;
+  endfunction
+
+endpackage
+
 module fakeram7_256x32 (
   input  logic clk,
   input  logic ce_in,
@@ -9,8 +29,17 @@ module fakeram7_256x32 (
 );
 
   logic [31:0] memory [256];
+  int unsigned flips_served = 0;
 
   always_ff @(posedge clk) begin
+    // Apply a backdoor flip
+    // A write to the same word on this edge takes precedence.
+    if (flips_served != fakeram7_256x32_backdoor::serial) begin
+      memory[fakeram7_256x32_backdoor::address] <= memory[fakeram7_256x32_backdoor::address] ^
+                                                   fakeram7_256x32_backdoor::mask;
+      flips_served <= fakeram7_256x32_backdoor::serial;
+    end
+
     // Write the whole word
     if (ce_in === 1'b1 && we_in === 1'b1) begin
       if ($isunknown(addr_in)) begin
