@@ -48,7 +48,7 @@
      // Follow a write of every way at once with requests to the same line
      // Each group reaches its bank at one per cycle, so every lookup after the first sees the
      // update before it is written.
-@@ -2430,12 +2450,303 @@
+@@ -2566,12 +2586,303 @@
        end
      end
      apb_expect(REG_ERR_UNCORRECTABLE, 32'(model.err_uncorrectable), 32'hFFFF);
@@ -352,7 +352,7 @@
    // Directed protocol cases, credits and registers
    task automatic test_protocol();
      bit [41:0] x = line_at(0, 50, 61);
-@@ -2748,6 +3059,8 @@
+@@ -2884,6 +3195,8 @@
        "protocol": test_protocol();
        "random": test_random();
        "fill": test_fill();
@@ -363,7 +363,7 @@
      wait_idle(20);
 --- a/tb/ref_model_pkg.sv
 +++ b/tb/ref_model_pkg.sv
-@@ -394,6 +394,7 @@
+@@ -462,6 +462,7 @@
            if (!txns[e.txn].acks_done()) return 1'b0;
            if (txns[e.txn].recall) e.state = STATE_I;
            e.busy = 1'b0;
@@ -371,7 +371,7 @@
            e.txn = -1;
            if (e != b.way[w]) return 1'b0;
          end
-@@ -560,10 +561,8 @@
+@@ -646,10 +647,8 @@
        c.unblocked_ways = '0;
        if (c.written_way >= 0 && unblocked[c.written_way]) c.unblocked_ways[c.written_way] = 1'b1;
  
@@ -384,7 +384,7 @@
        return c;
      endfunction
  
-@@ -985,6 +984,7 @@
+@@ -1072,6 +1071,7 @@
            if (!value.way[w].uncorrectable) begin
              if (txns[id].recall) value.way[w].state = STATE_I;
              value.way[w].busy = 1'b0;
@@ -392,7 +392,7 @@
            end
            value.way[w].txn = -1;
            txns[id].unblocked = 1'b1;
-@@ -1027,6 +1027,7 @@
+@@ -1114,6 +1114,7 @@
                if (!value.way[w].uncorrectable) begin
                  if (t.recall) value.way[w].state = STATE_I;
                  value.way[w].busy = 1'b0;

@@ -1048,7 +1048,7 @@ module fisher_dir_tb;
     apb_expect(REG_DROP_ACK, 32'(expected_drop_ack), 32'hFFFF);
     apb_expect(REG_DROP_CREDIT, 32'(expected_drop_credit), 32'hFFFF);
     apb_expect(REG_DROP_REQUEST, 32'(expected_drop_request), 32'hFFFF);
-    apb_expect(REG_ERR_LRU, 0, 32'hFFFF);
+    apb_expect(REG_ERR_LRU, 32'(model.err_lru), 32'hFFFF);
     $display("[%0d] %s: drop and error counters checked", now, where);
   endtask
 
@@ -2264,6 +2264,138 @@ module fisher_dir_tb;
     model.inject_bits[bank] = popcount64(mask);
   endtask
 
+  // Pseudo-LRU word errors through the SRAM backdoor
+
+  // Flip bits of one set's pseudo-LRU word in all four banks
+  // Call it with the slice idle, because the model applies the flip between two lookups.
+  task automatic flip_lru(int set_index, bit [11:0] bits);
+    fakeram7_256x32_backdoor::flip(8'(set_index), 32'(bits));
+    model.flip_lru(set_index, bits);
+    cycles(2);
+  endtask
+
+  // Compare ERR_LRU with the model, and the model with the case's own count
+  task automatic expect_lru_count(string where, int count);
+    bit [31:0] value;
+    apb_read(REG_ERR_LRU, value);
+    if (model.err_lru != count) begin
+      model.fail($sformatf("%s: the model counts %0d pseudo-LRU errors, the case %0d", where, model.err_lru, count));
+    end
+    if (value[15:0] != 16'(model.err_lru)) begin
+      model.fail($sformatf("%s: ERR_LRU reads %0d, expected %0d", where, value[15:0], model.err_lru));
+    end
+  endtask
+
+  // Fill one set in every bank, one core a way
+  task automatic lru_fill(int set_index, int tag);
+    for (int w = 0; w < WAYS; w++) begin
+      for (int b = 0; b < 4; b++) send(REQ_GETS, 6'(32 + w), line_at(b, set_index, tag + w));
+    end
+    wait_idle();
+  endtask
+
+  // Miss in the full set of every bank, then send the retried requests again
+  task automatic lru_miss(int set_index, int tag, bit [5:0] core);
+    model.retried.delete();
+    for (int b = 0; b < 4; b++) send(REQ_GETS, core, line_at(b, set_index, tag));
+    wait_idle();
+    while (model.retried.size() > 0) begin
+      request_t r = model.retried.pop_front();
+      send(r.opcode, r.requester, r.line);
+    end
+    wait_idle();
+  endtask
+
+  // Report the victims that the model expects for the next miss
+  task automatic lru_show(string where, int set_index, bit [11:0] bits);
+    string text = "";
+    string kind;
+    for (int b = 0; b < 4; b++) begin
+      set_t value = model.hyps[b][set_index][0];
+      kind = lru_word_bad(value) ? "uncorrectable" : "corrected";
+      text = {text, $sformatf(", bank %0d %s, victim %0d", b, kind, lru_victim(lru_read(value)))};
+    end
+    $display("[%0d] %s: flipped %012b%s", now, where, bits, text);
+  endtask
+
+  // Uncorrectable words: read as zero and counted at every lookup until one writes an entry
+  task automatic lru_uncorrectable_cases(int set_index);
+    bit [11:0] masks [$];
+    int tag = 1100;
+    int count = model.err_lru;
+    int telling = 0;
+
+    // Flip every position twice in a pair, then three bits with odd parity and a syndrome of 12 to 15
+    for (int p = 0; p < 12; p++) masks.push_back((12'd1 << p) | (12'd1 << ((p + 5) % 12)));
+    for (int n = 0; n < 16; n++) begin
+      masks.push_back((12'd1 << (n % 4)) | (12'd1 << (4 + n / 4)) | (12'd1 << (8 + n / 4)));
+    end
+
+    $display("[%0d] errors: uncorrectable pseudo-LRU words in set %0d", now, set_index);
+    lru_fill(set_index, 1000);
+    foreach (masks[k]) begin
+      string where = $sformatf("errors: pseudo-LRU flip %0d", k);
+      if (!lru_uncorrectable(masks[k])) model.fail($sformatf("%s: %012b is not uncorrectable", where, masks[k]));
+      flip_lru(set_index, masks[k]);
+      lru_show(where, set_index, masks[k]);
+      for (int b = 0; b < 4; b++) begin
+        set_t value = model.hyps[b][set_index][0];
+        if (lru_victim(lru_data(lru_encode(value.lru) ^ value.lru_flips)) != lru_victim('0)) telling++;
+      end
+
+      // Read the word twice without a write (PutM misses), or once by a forward that writes
+      if (k % 2 == 0) begin
+        for (int n = 0; n < 2; n++) begin
+          for (int b = 0; b < 4; b++) send(REQ_PUTM, 6'(48 + n), line_at(b, set_index, 1090));
+          wait_idle();
+        end
+        count += 8;
+      end else begin
+        for (int b = 0; b < 4; b++) begin
+          send(REQ_GETS, 6'(k % 16), make_line(model.hyps[b][set_index][0].way[k % WAYS].tag, set_index, b,
+                                             5'($urandom)));
+        end
+        wait_idle();
+        count += 4;
+      end
+      expect_lru_count({where, ", before the miss"}, count);
+
+      // Miss twice, each recalling a victim and allocating its way
+      count += (k % 2 == 0) ? 4 : 0;
+      lru_miss(set_index, tag, 6'(40 + k % 8));
+      lru_miss(set_index, tag + 1, 6'(41 + k % 8));
+      tag += 2;
+      expect_lru_count({where, ", after the misses"}, count);
+    end
+    $display("[%0d] errors: %0d flips, ERR_LRU %0d; in %0d words the bits as stored gave another victim than zero",
+             now, masks.size(), count, telling);
+    if (telling == 0) model.fail("errors: no uncorrectable word whose stored bits point away from way 0");
+  endtask
+
+  // Single-bit errors: corrected and counted nowhere
+  // Each miss recalls the victim and allocates its way again, which steps the tree through
+  // its eight states, so that every position is flipped in each of them.
+  task automatic lru_single_cases(int set_index);
+    int count = model.err_lru;
+    int telling = 0;
+
+    $display("[%0d] errors: single-bit errors in the pseudo-LRU words of set %0d", now, set_index);
+    lru_fill(set_index, 1200);
+    for (int i = 0; i < 12 * 8; i++) begin
+      string where = $sformatf("errors: pseudo-LRU position %0d, step %0d", i / 8, i % 8);
+      flip_lru(set_index, 12'd1 << (i / 8));
+      if (i % 8 == 0) lru_show(where, set_index, 12'd1 << (i / 8));
+      for (int b = 0; b < 4; b++) begin
+        if (lru_victim(model.hyps[b][set_index][0].lru) != lru_victim('0)) telling++;
+      end
+      lru_miss(set_index, 1300 + i, 6'(40 + i % 8));
+      expect_lru_count(where, count);
+    end
+    $display("[%0d] errors: 96 single-bit flips, ERR_LRU %0d; %0d words whose victim is not way 0", now, count,
+             telling);
+    if (telling == 0) model.fail("errors: no single-bit case whose victim differs from a zero word's");
+  endtask
+
   task automatic test_errors();
     bit [41:0] l1 = line_at(1, 10, 41);
     bit [41:0] l2 = line_at(1, 10, 42);
@@ -2279,6 +2411,10 @@ module fisher_dir_tb;
     start_up();
     apb_expect(REG_IRQ_ENABLE, 1);
     apb_expect(REG_INJ_CTRL, 0);
+
+    // Flip pseudo-LRU words
+    lru_uncorrectable_cases(200);
+    lru_single_cases(201);
 
     // Inject a double-bit error into an owned entry
     $display("[%0d] errors: double-bit error in an owned entry", now);

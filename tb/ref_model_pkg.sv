@@ -60,9 +60,11 @@ package ref_model_pkg;
     int txn;
   } entry_t;
 
+  // The pseudo-LRU word keeps its tree bits as last written and the bits flipped since
   typedef struct {
     entry_t way [WAYS];
     bit [6:0] lru;
+    bit [11:0] lru_flips;
   } set_t;
 
   typedef struct {
@@ -215,6 +217,69 @@ package ref_model_pkg;
     return bits;
   endfunction
 
+  // Pseudo-LRU word code (12,7)
+  function automatic bit [11:0] lru_encode(bit [6:0] bits);
+    bit [11:0] code = '0;
+    int next = 0;
+    for (int p = 3; p < 12; p++) begin
+      if ((p & (p - 1)) != 0) begin
+        code[p] = bits[next];
+        next++;
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      for (int p = 3; p < 12; p++) begin
+        if (p[i] && (p & (p - 1)) != 0) code[1 << i] ^= code[p];
+      end
+    end
+    code[0] = ^code[11:1];
+    return code;
+  endfunction
+
+  function automatic bit [3:0] lru_syndrome(bit [11:0] code);
+    bit [3:0] syndrome = '0;
+    for (int p = 1; p < 12; p++) begin
+      if (code[p]) syndrome ^= 4'(p);
+    end
+    return syndrome;
+  endfunction
+
+  // A word with a syndrome past bit 11 or with even parity and a syndrome is uncorrectable
+  function automatic bit lru_uncorrectable(bit [11:0] code);
+    bit [3:0] syndrome = lru_syndrome(code);
+    if (^code) return syndrome > 4'd11;
+    return syndrome != 4'd0;
+  endfunction
+
+  // Tree bits at their code positions, uncorrected
+  function automatic bit [6:0] lru_data(bit [11:0] code);
+    bit [6:0] bits = '0;
+    int next = 0;
+    for (int p = 3; p < 12; p++) begin
+      if ((p & (p - 1)) != 0) begin
+        bits[next] = code[p];
+        next++;
+      end
+    end
+    return bits;
+  endfunction
+
+  // Tree bits as a lookup reads them: corrected, or zero when uncorrectable
+  function automatic bit [6:0] lru_decode(bit [11:0] code);
+    bit [3:0] syndrome = lru_syndrome(code);
+    if (lru_uncorrectable(code)) return '0;
+    if (^code) code[syndrome] = ~code[syndrome];
+    return lru_data(code);
+  endfunction
+
+  function automatic bit lru_word_bad(set_t value);
+    return lru_uncorrectable(lru_encode(value.lru) ^ value.lru_flips);
+  endfunction
+
+  function automatic bit [6:0] lru_read(set_t value);
+    return lru_decode(lru_encode(value.lru) ^ value.lru_flips);
+  endfunction
+
   // Bench view of one transaction
   class transaction;
     int id;
@@ -299,6 +364,7 @@ package ref_model_pkg;
     // Expected register effects
     int err_corrected;
     int err_uncorrectable;
+    int err_lru;
     bit [31:0] err_last;
     bit irq_status;
     bit inject_armed [BANKS];
@@ -340,6 +406,7 @@ package ref_model_pkg;
         value.way[w].txn = -1;
       end
       value.lru = '0;
+      value.lru_flips = '0;
       return value;
     endfunction
 
@@ -361,6 +428,7 @@ package ref_model_pkg;
       retried.delete();
       err_corrected = 0;
       err_uncorrectable = 0;
+      err_lru = 0;
       err_last = '0;
       irq_status = 1'b0;
       injected_way = -1;
@@ -377,7 +445,7 @@ package ref_model_pkg;
     endfunction
 
     function bit same_set(set_t a, set_t b);
-      if (a.lru != b.lru) return 1'b0;
+      if (a.lru != b.lru || a.lru_flips != b.lru_flips) return 1'b0;
       for (int w = 0; w < WAYS; w++) begin
         if (a.way[w] != b.way[w]) return 1'b0;
       end
@@ -386,7 +454,7 @@ package ref_model_pkg;
 
     // A state covers another that differs only by unblocks it may still apply
     function bit covers(set_t a, set_t b);
-      if (a.lru != b.lru) return 1'b0;
+      if (a.lru != b.lru || a.lru_flips != b.lru_flips) return 1'b0;
       for (int w = 0; w < WAYS; w++) begin
         if (a.way[w] != b.way[w]) begin
           entry_t e = a.way[w];
@@ -423,6 +491,13 @@ package ref_model_pkg;
       end
     endfunction
 
+    // Flip bits of one set's pseudo-LRU word in every bank and every state
+    function void flip_lru(int set_index, bit [11:0] bits);
+      for (int b = 0; b < BANKS; b++) begin
+        foreach (hyps[b][set_index][h]) hyps[b][set_index][h].lru_flips ^= bits;
+      end
+    endfunction
+
     // Apply the outcome of one request to a set copy
     function candidate evaluate(set_t set_value, request_t request, bit [WAYS-1:0] unblocked);
       candidate c = new();
@@ -439,6 +514,9 @@ package ref_model_pkg;
       entry_t e;
 
       set_t original = set_value;
+
+      // Take the pseudo-LRU bits as read
+      set_value.lru = lru_read(set_value);
 
       // Apply the unblocks that this outcome assumes
       for (int w = 0; w < WAYS; w++) begin
@@ -556,6 +634,14 @@ package ref_model_pkg;
       c.next_set = set_value;
       for (int w = 0; w < WAYS; w++) begin
         if (unblocked[w] && w != c.written_way) c.next_set.way[w] = original.way[w];
+      end
+
+      // A lookup that writes an entry writes the pseudo-LRU word with fresh check bits
+      if (c.written_way >= 0) begin
+        c.next_set.lru_flips = '0;
+      end else begin
+        c.next_set.lru = original.lru;
+        c.next_set.lru_flips = original.lru_flips;
       end
       c.unblocked_ways = '0;
       if (c.written_way >= 0 && unblocked[c.written_way]) c.unblocked_ways[c.written_way] = 1'b1;
@@ -877,6 +963,7 @@ package ref_model_pkg;
         irq_status = 1'b1;
       end
       if (corrected && err_corrected < 16'hFFFF) err_corrected++;
+      if (lru_word_bad(read_value) && err_lru < 16'hFFFF) err_lru++;
 
       // New states
       foreach (kept[i]) begin
@@ -908,9 +995,9 @@ package ref_model_pkg;
       hyps[bank][set_index] = next;
 
       if (verbose) begin
-        $display("[%0d] commit bank %0d set %0d %s core %0d line %011h: %0d messages, %0d states, lru %b", now,
-                 bank, set_index, opcode_name(request.opcode), request.requester, request.line,
-                 c.expected.size(), next.size(), next[0].lru);
+        $display("[%0d] commit bank %0d set %0d %s core %0d line %011h: %0d messages, %0d states, lru %b flips %b",
+                 now, bank, set_index, opcode_name(request.opcode), request.requester, request.line,
+                 c.expected.size(), next.size(), next[0].lru, next[0].lru_flips);
         for (int w = 0; w < WAYS; w++) begin
           $display("    way %0d tag %0d state %0d busy %0d owner %0d format %0d sharers %05h%s", w,
                    next[0].way[w].tag, next[0].way[w].state, next[0].way[w].busy, next[0].way[w].owner,
