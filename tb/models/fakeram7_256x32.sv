@@ -3,7 +3,9 @@
 // Backdoor bit flips
 // A testbench sets address and mask and then advances serial. Every instance applies the flip
 // to its own array at its next clock edge, so that the request needs no instance name, which a
-// flattened netlist would change.
+// flattened netlist would change. The package shares this file with the model, because the
+// sign-off configurations name this file alone as the model.
+/* verilator lint_off DECLFILENAME */
 package fakeram7_256x32_backdoor;
 
   // Flips requested since time zero, and the last one
@@ -18,6 +20,7 @@ package fakeram7_256x32_backdoor;
   endfunction
 
 endpackage
+/* verilator lint_on DECLFILENAME */
 
 module fakeram7_256x32 (
   input  logic clk,
@@ -29,7 +32,11 @@ module fakeram7_256x32 (
 );
 
   logic [31:0] memory [256];
-  int unsigned flips_served = 0;
+
+  // Flips applied by this instance
+  // It starts at whatever value the simulator gives it. A first edge that differs from serial
+  // then applies the package's initial mask, which is zero and changes nothing.
+  int unsigned flips_served;
 
   always_ff @(posedge clk) begin
     // Apply a backdoor flip
