@@ -108,8 +108,11 @@ protocol models.
      - medium
      - The sweep writes the LRU words; an uncorrectable word reads as zeros
        and is counted.
-     - Every run (``ERR_LRU`` zero at the end); sign-off's gate-level runs
-       from random starts.
+     - Every run (``ERR_LRU`` equal to the model's count at the end, zero but
+       in errors); sign-off's gate-level runs from random starts; the
+       errors run's pseudo-LRU cases, which flip words through the SRAM
+       model's backdoor and check that two- and three-bit errors read as
+       zeros and count, and single-bit errors are corrected.
    * - 12
      - A recall's unblock only clears busy, so the retried miss recalls the
        same victim for ever.

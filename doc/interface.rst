@@ -339,7 +339,7 @@ no free way, the victim is the pseudo-LRU way if it is not busy and
 correctable, and otherwise the lowest-numbered way that is not busy and is
 correctable. A GetS or GetX that writes an entry updates the set's pseudo-LRU
 bits to point away from that way; PutM, Retry, recalls, unblocks and
-maintenance leave them as they were.
+maintenance leave them as the lookup read them (see `Errors`_).
 
 The pseudo-LRU word of a set holds seven tree bits: b0 chooses between ways 0
 to 3 and 4 to 7, b1 and b2 between the pairs of each half, and b3 to b6
@@ -454,7 +454,10 @@ counts it again in ``ERR_UNCORRECTABLE``, records bank, set and way in
 way, a GetS or GetX that misses gets a Retry, a PutM that misses gets a PutAck,
 and hits on other ways proceed. Software frees the way with a ``MAINT`` write,
 after it has flushed the set's lines from every cache. An uncorrectable
-pseudo-LRU word is read as all zeros and counted in ``ERR_LRU``.
+pseudo-LRU word is read as all zeros, and every lookup that reads it counts
+it again in ``ERR_LRU``. A lookup that writes an entry writes the word with
+fresh check bits and the tree bits that it used, so after an uncorrectable
+read it writes zeros, updated only where a GetS or GetX allocates or hits.
 
 Write-back of corrected entries
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -512,7 +515,12 @@ positions in ascending order. Data bits 26:0 hold the tag, 28:27 the state
 (0 I, 1 S, 2 EM, 3 O), 29 busy, 35:30 the owner, 36 the format, 54:37 the
 sharer field (exact: bits 15:0 the vector and 17:16 the quadrant; cluster:
 bits 15:0 the clusters and 17:16 zero), and 56:55 are zero. The pseudo-LRU word
-uses the same scheme at (12,7) in bits 11:0 of its 32-bit word.
+uses the same scheme at (12,7) in bits 11:0 of its 32-bit word. Its syndrome
+is the XOR of the positions of the bits that are set among bits 11:1. With
+even parity over bits 11:0 the word is error-free if the syndrome is zero
+and uncorrectable otherwise. With odd parity the syndrome names the bit in
+error (zero names bit 0), and a syndrome of 12 to 15, which names no bit,
+makes the word uncorrectable.
 
 Error injection: ``INJ_MASK`` is XORed into the codeword of the next entry that
 a lookup in bank ``INJ_CTRL.bank`` writes while ``INJ_CTRL.arm`` is set, and
@@ -575,7 +583,8 @@ registers are ignored without an error.
      - ``ERR_LRU``
      - RO, write clears
      - 0
-     - bits 15:0 uncorrectable pseudo-LRU words, saturating
+     - bits 15:0 lookups that read an uncorrectable pseudo-LRU word,
+       saturating
    * - 0x01C
      - ``ERR_LAST``
      - RO
