@@ -45,6 +45,80 @@ release 1.0).
        ``dir_bank``, ``fisher_dir``, ``dir_bank-eco1`` and
        ``fisher_dir-eco1``, each as a release run inside the one ``make
        signoff``; every own script passed; nothing pending
+   * - 1.1.3
+     - f9623ff
+     - signoff-8
+     - the layouts of release 1.1, byte for byte, with the top's GDS now
+       written without dates; SIGNOFF PASS at all four configurations, each
+       as a release run; every own script passed; 30 of 30 mutants caught
+       at the top and 29 of 30 at the bank; nothing pending
+
+Release 1.1.3
+-------------
+
+Release 1.1.3 changes no RTL, constraint, limit or layout setting, and its
+final DEFs are byte for byte those of releases 1.1 to 1.1.2. It makes the
+testbench catch three mutants that earlier releases had argued away, states
+the specification's rules for an uncorrectable pseudo-LRU word, and takes
+the repeats out of the layout scripts. ``make signoff
+SIGNOFF_FLAGS=--release`` on commit f9623ff, from an empty build folder in
+the checkout beside the lock, ran all four configurations as release runs
+and every own script, and ended with every step passed
+(runs/signoff-8.rst). An earlier run on the layout scripts alone, stopped
+during the top's sign-off, had already rebuilt the release's DEFs byte for
+byte (runs/signoff-7.rst).
+
+What changed:
+
+- The errors run flips bits of pseudo-LRU words through a backdoor of the
+  SRAM model, which every instance applies to its own array, so that the
+  mutant check's flattened netlist takes it too. Double flips and triple
+  flips past the code must read as zeros and count in ``ERR_LRU``, and
+  single flips at every position in every state of the tree must be
+  corrected without a count. The reference model reads each word through
+  its code. The mutant check now catches 30 of 30 at the top and 29 of 30
+  at the bank (28 of 30 at both before), and the same at ECO 1's levels
+  (tb/README.rst, Pseudo-LRU backdoor).
+- The specification says that every lookup that reads an uncorrectable
+  pseudo-LRU word counts it, that a lookup writing an entry writes the tree
+  bits that it used (zeros after such a read), and which syndromes make the
+  word uncorrectable. The RTL already did so, and the new cases check it.
+- The fill list, the walk from a port to its registers and the top's
+  reading of the bank and sensor views are procedures shared by the layout
+  scripts, and one GDS merge script serves the bank and the top. The top's
+  GDS is written without dates, so that equal layouts give equal files.
+  ``make merge-gds-cases`` (in CI) shows the merge failing on three kinds
+  of bad input.
+
+Verdicts
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - signoff-8 (``make signoff`` with ``--release``)
+   * - ``dir_bank``
+     - SIGNOFF PASS, 28 passed
+   * - ``fisher_dir``
+     - SIGNOFF PASS, 30 passed
+   * - ``dir_bank-eco1``
+     - SIGNOFF PASS, 30 passed
+   * - ``fisher_dir-eco1``
+     - SIGNOFF PASS, 31 passed (``frozen`` 25 of 25)
+   * - own scripts (flat timing, targets, floorplans, four-state reset, scan
+       shift, six and seven ways, hand-off views, view order, ECO
+       equivalence, ECO stage bad starts, view comparison, top kept), on the
+       release and on ECO 1
+     - all passed
+
+The timing, drop and size figures are those of release 1.1
+(runs/signoff-8.rst). Open at this release: nothing in the pending list.
+What rests on estimates and the known weaknesses are those of release 1.1.2,
+and the testbench's pseudo-LRU cases have limits of their own: they flip a
+word in all four banks at once while the slice is idle, and no case makes a
+lookup two cycles after one that rewrites a bad word of its set, which the
+specification leaves unstated.
 
 Release 1.1.2
 -------------

@@ -440,3 +440,25 @@ named in the first column.
      - 0 markers
      - 5,900 (top), 7,218 / 7,220 (bank, release / ECO 1)
      - 32,470 (top), 9,080 / 9,084 (bank, release / ECO 1)
+   * - `signoff-7 <signoff-7.rst>`_
+     - 2026-12-21
+     - db7e8d8
+     - the layout scripts' shared procedures and one GDS merge, stopped during the top's sign-off: ``dir_bank`` SIGNOFF PASS as a release run, the bank's and the top's final DEFs byte for byte signoff-6's
+     - +73.0 (bank)
+     - 0
+     - +10.0 (FF, bank)
+     - 2 gcells (top)
+     - 0 markers
+     - 5,900 (top), 7,218 (bank)
+     - 32,470 (top), 9,080 (bank)
+   * - `signoff-8 <signoff-8.rst>`_
+     - 2026-12-21
+     - f9623ff
+     - release 1.1.3: release 1.0.1 and ECO 1 from an empty build folder, every sign-off run a release run; PASS at ``dir_bank``, ``fisher_dir``, ``dir_bank-eco1`` and ``fisher_dir-eco1``; every own check passed; final DEFs byte for byte signoff-6's; mutants 30 of 30 (top) and 29 of 30 (bank)
+     - +100.9 (top), +73.0 (bank), +87.0 (flat), the same for ECO 1
+     - 0
+     - +9.6 (FF, top), +10.0 (FF, bank), +9.7 (FF, flat)
+     - 2 gcells (top)
+     - 0 markers
+     - 5,900 (top), 7,218 / 7,220 (bank, release / ECO 1)
+     - 32,470 (top), 9,080 / 9,084 (bank, release / ECO 1)
