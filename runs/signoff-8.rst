@@ -1,5 +1,5 @@
 signoff-8: release 1.1.3, the testbench's pseudo-LRU cases and the shared layout procedures
-==========================================================================================
+===========================================================================================
 
 ``make signoff SIGNOFF_RUN=signoff-8 SIGNOFF_FLAGS=--release`` ran on
 commit f9623ff, in the project's checkout beside the lock, with an empty
