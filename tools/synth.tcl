@@ -53,7 +53,13 @@ set_design_rules -same_polarity
 link_design $block
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -stages $out_dir/synth_stages
+# A speed grade's settings, which may also give its own synthesize options
+set synthesize_options {}
+if {[info exists ::env(SYNTH_GRADE)] && $::env(SYNTH_GRADE) ne ""} {
+    source tools/synth_$::env(SYNTH_GRADE).tcl
+}
+
+synthesize -stages $out_dir/synth_stages {*}$synthesize_options
 
 write_netlist $out_dir/synth.v
 write_register_record $out_dir/synth_registers.tsv

@@ -6,6 +6,8 @@ SIM := poppy
 EQCHECK := eqcheck
 
 SYNTH_SCRIPT := tools/synth.tcl
+# A speed grade's own synthesis settings, read by tools/synth.tcl
+SYNTH_GRADE_SCRIPT = $(if $(GRADE),tools/synth_$(GRADE).tcl)
 
 # Run synthesis of one level: $(call run_synth,BLOCK)
 # The settings reach tools/synth.tcl through the environment.
@@ -21,6 +23,7 @@ define run_synth
 	    SYNTH_PARAMETERS='$(PARAMETERS_$(1))' \
 	    SYNTH_FILES='$(call design_files,$(1))' \
 	    SYNTH_SDC='$(SDC_$(1))' \
+	    SYNTH_GRADE='$(GRADE)' \
 	    $(SYNTH) --run-record $(BUILD)/$(1)/synth_record.json \
 	    $(SYNTH_SCRIPT) $(1) $(BUILD)/$(1) > $(BUILD)/$(1)/synth.log 2>&1 \
 	    || { tail -20 $(BUILD)/$(1)/synth.log; exit 1; }
