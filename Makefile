@@ -21,8 +21,15 @@ BLACKBOXES_fisher_dir := dir_bank
 # Slow views of hardened blocks and black boxes that a level instantiates
 BLOCK_LIBS_dir_bank :=
 BLOCK_LIBS_fisher_dir ?=
-SDC_dir_bank := constraints/dir_bank_func.sdc
-SDC_fisher_dir ?= constraints/fisher_dir_func.sdc
+# Speed grade: empty for the release
+# A grade has constraints of its own in constraints/GRADE, and each level's
+# flow/LEVEL/settings_GRADE.tcl is read after the release's settings.
+GRADE ?=
+export GRADE
+SDC_DIR := $(if $(GRADE),constraints/$(GRADE),constraints)
+grade_settings = $(if $(GRADE),flow/$(1)/settings_$(GRADE).tcl)
+SDC_dir_bank := $(SDC_DIR)/dir_bank_func.sdc
+SDC_fisher_dir ?= $(SDC_DIR)/fisher_dir_func.sdc
 
 # Checks that make test runs, in order
 TEST_TARGETS := check-floorplan-cases test-check-floorplan-fisher_dir xcheck xcheck-cases scan-check-cases \
@@ -70,7 +77,7 @@ $(BUILD)/$(1)/synth.inputs: FORCE
 	@test -f $(DESIGN_$(1)) || { echo "synth-$(1): $(DESIGN_$(1)) is missing"; exit 1; }
 	@test -f $(SDC_$(1)) || { echo "synth-$(1): $(SDC_$(1)) is missing"; exit 1; }
 	$$(call update_stamp,$$@,$(DESIGN_$(1)) $$(call design_files,$(1)) $(SDC_$(1)) $(SYNTH_SCRIPT) \
-	    $(BLOCK_LIBS_$(1)) flow/common/platform.tcl tools/tools.mk,$(VTS) $(MACROS_$(1)) $(BLACKBOXES_$(1)) \
+	    $(SYNTH_GRADE_SCRIPT) $(BLOCK_LIBS_$(1)) flow/common/platform.tcl tools/tools.mk,$(VTS) $(MACROS_$(1)) $(BLACKBOXES_$(1)) \
 	    $(PARAMETERS_$(1)) $(THREADS))
 
 $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/synth.inputs
@@ -81,7 +88,7 @@ $(eval $(call synth_rules,fisher_dir))
 
 # Bank layout stages
 BANK := $(BUILD)/dir_bank
-BANK_FLOW := flow/dir_bank/settings.tcl $(FLOW_COMMON) tools/tools.mk $(SDC_dir_bank)
+BANK_FLOW := flow/dir_bank/settings.tcl $(call grade_settings,dir_bank) $(FLOW_COMMON) tools/tools.mk $(SDC_dir_bank)
 
 floorplan-dir_bank: $(BANK)/floorplan.def
 
@@ -160,7 +167,7 @@ views-dir_bank: $(BANK)/views/dir_bank_ss.lib
 
 $(BANK)/views.inputs: $(BANK)/final.def FORCE
 	$(call update_stamp,$@,$(BANK)/final.def flow/dir_bank/views.tcl flow/dir_bank/modes.tcl \
-	    constraints/dir_bank_shift.sdc scripts/bank_supply_pins.py scripts/bank_power_sources.py \
+	    $(SDC_DIR)/dir_bank_shift.sdc scripts/bank_supply_pins.py scripts/bank_power_sources.py \
 	    $(BANK_FLOW),$(VTS) $(MACROS_dir_bank) $(THREADS))
 
 # The abstract's supply pins are cut down to where the top's M7 straps cross
@@ -180,7 +187,7 @@ image-dir_bank: $(BANK)/final.gds
 
 # Feed points of the bank's grid at the top's M7 straps, for the IR check
 power-sources-dir_bank: $(BANK)/final.def
-	python3 scripts/bank_power_sources.py --def $< --out signoff/dir_bank.power.toml
+	python3 scripts/bank_power_sources.py --def $< --out signoff/dir_bank$(if $(GRADE),_$(GRADE)).power.toml
 
 include flow/handoff.mk
 include flow/eco.mk
@@ -390,7 +397,7 @@ signoff:
 	run python3 scripts/scan_shift_check.py --top fisher_dir --netlist $(TOP)/final.v --netlist $(BANK)/final.v \
 	    --report fisher_dir=$(TOP)/place.log --report dir_bank=$(BANK)/place.log --out $(BUILD)/xcheck/scan_fisher_dir; \
 	run $(MAKE) --no-print-directory bench-ways; \
-	run $(MAKE) --no-print-directory handoff; \
+	run $(MAKE) --no-print-directory handoff-release; \
 	run $(MAKE) --no-print-directory view-corners; \
 	run $(MAKE) --no-print-directory integration-tables TABLES_TOP=$(BUILD)/top/signoff-top \
 	    TABLES_BANK=$(BUILD)/flow/signoff-bank TABLES_FLAT=$(FLAT) TABLES_TOP_RUN=$(SIGNOFF_RUN) \

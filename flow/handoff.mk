@@ -8,7 +8,8 @@ HANDOFF_BANK := $(HANDOFF_DIR)/dir_bank
 HANDOFF_TOP := $(HANDOFF_DIR)/fisher_dir
 HANDOFF_SENSOR := $(HANDOFF_DIR)/thermal_droop_sensor
 
-STAMP = python3 scripts/handoff_stamp.py file --run '$(HANDOFF_RUN)'
+STAMP = python3 scripts/handoff_stamp.py file --run '$(HANDOFF_RUN)' $(HANDOFF_GRADE_NOTE)
+HANDOFF_GRADE_NOTE = $(if $(GRADE),--note 'view of the $(GRADE) speed grade: release 1.1'\''s function built again from synthesis at its own core clock')
 MANIFEST = python3 scripts/handoff_stamp.py manifest --run '$(HANDOFF_RUN)'
 upper_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 level_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/views/$(1)_$(mode)_$(corner).sdc))
@@ -16,7 +17,7 @@ level_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS)
 SRAM_NOTE := --note 'paths through the SRAMs rest on the kit'\''s typical-only SRAM views and are estimates'
 RC_NOTE := --note 'ASAP7 has one set of extraction rules, so the parasitics are the same at every corner'
 
-.PHONY: handoff handoff-dir_bank handoff-fisher_dir handoff-sensor handoff-check-cases integration-tables
+.PHONY: handoff handoff-release handoff-dir_bank handoff-fisher_dir handoff-sensor handoff-check-cases integration-tables
 
 # Constraints of one mode and corner: $(call mode_sdc,BLOCK,MODE_CORNER)
 # The session reads the committed SDC as sign-off does, drivers and case
@@ -31,13 +32,16 @@ define mode_sdc
 	@grep -A1 '^mode_sdc:$$' $(BUILD)/$(1)/mode_sdc_$(2).log | tail -1
 endef
 
-# Every view and its header: the whole set, then the check
-handoff: handoff-dir_bank handoff-fisher_dir handoff-sensor
+# Every view and its header: the release's set, then ECO 1's beside it
+handoff: handoff-release handoff-eco1
+
+# The release's whole set, then the check
+handoff-release: handoff-dir_bank handoff-fisher_dir handoff-sensor
 	python3 scripts/handoff_check.py $(HANDOFF_DIR)
 
 # Bank constraints by mode and corner
 $(call level_sdcs,dir_bank): $(BANK)/views/dir_bank_%.sdc: $(BANK)/views/dir_bank_ss.lib flow/mode_sdc.tcl \
-    constraints/dir_bank_func.sdc constraints/dir_bank_shift.sdc
+    $(SDC_DIR)/dir_bank_func.sdc $(SDC_DIR)/dir_bank_shift.sdc
 	$(call mode_sdc,dir_bank,$*)
 
 # Bank set
@@ -57,7 +61,7 @@ handoff-dir_bank: $(BANK)/views/dir_bank_ss.lib $(call level_sdcs,dir_bank) $(BA
 	@for corner in $(HANDOFF_CORNERS); do \
 	    name=$$(echo $$corner | tr a-z A-Z); \
 	    $(STAMP) --title "Liberty of dir_bank at $$name" --source $(BANK)/views/dir_bank_$$corner.lib \
-	        --also $(BANK)/final.def --also constraints/dir_bank_func.sdc \
+	        --also $(BANK)/final.def --also $(SDC_DIR)/dir_bank_func.sdc \
 	        --note "written in a session of its own with the $$name libraries alone, from the functional SDC without its driving-cell lines" \
 	        $(SRAM_NOTE) --out $(HANDOFF_BANK)/dir_bank_$$corner.lib || exit 1; \
 	    $(STAMP) --title "parasitics of dir_bank at $$name, extracted from the routed database" \
@@ -65,7 +69,7 @@ handoff-dir_bank: $(BANK)/views/dir_bank_ss.lib $(call level_sdcs,dir_bank) $(BA
 	        --out $(HANDOFF_BANK)/dir_bank_$$corner.spef || exit 1; \
 	    for mode in $(HANDOFF_MODES); do \
 	        $(STAMP) --title "constraints of dir_bank, mode $$mode, corner $$name, as sign-off reads them" \
-	            --source $(BANK)/views/dir_bank_$${mode}_$$corner.sdc --also constraints/dir_bank_$$mode.sdc \
+	            --source $(BANK)/views/dir_bank_$${mode}_$$corner.sdc --also $(SDC_DIR)/dir_bank_$$mode.sdc \
 	            --note "-reference_pin names the register at the mean clock arrival at $$name" \
 	            --out $(HANDOFF_BANK)/dir_bank_$${mode}_$$corner.sdc || exit 1; \
 	    done; \
@@ -86,7 +90,7 @@ $(TOP)/views/fisher_dir_ss.lib: $(TOP)/views.inputs
 
 # Top constraints by mode and corner
 $(call level_sdcs,fisher_dir): $(TOP)/views/fisher_dir_%.sdc: $(TOP)/views/fisher_dir_ss.lib flow/mode_sdc.tcl \
-    constraints/fisher_dir_func.sdc constraints/fisher_dir_shift.sdc
+    $(SDC_DIR)/fisher_dir_func.sdc $(SDC_DIR)/fisher_dir_shift.sdc
 	$(call mode_sdc,fisher_dir,$*)
 
 # Top set
@@ -110,7 +114,7 @@ handoff-fisher_dir: $(TOP)/views/fisher_dir_ss.lib $(call level_sdcs,fisher_dir)
 	    name=$$(echo $$corner | tr a-z A-Z); \
 	    parasitics=$$(cat $(TOP)/views/fisher_dir_$$corner.parasitics) || exit 1; \
 	    $(STAMP) --title "Liberty of fisher_dir at $$name, with the dir_bank $$name view for its four copies" \
-	        --source $(TOP)/views/fisher_dir_$$corner.lib --also $(TOP)/final.def --also constraints/fisher_dir_func.sdc \
+	        --source $(TOP)/views/fisher_dir_$$corner.lib --also $(TOP)/final.def --also $(SDC_DIR)/fisher_dir_func.sdc \
 	        --note "written in a session of its own with the $$name libraries alone, from the functional SDC without its driving-cell lines" \
 	        --note "$$parasitics" $(SRAM_NOTE) --out $(HANDOFF_TOP)/fisher_dir_$$corner.lib || exit 1; \
 	    if [ -f $(TOP)/views/fisher_dir_$$corner.spef ]; then \
@@ -120,7 +124,7 @@ handoff-fisher_dir: $(TOP)/views/fisher_dir_ss.lib $(call level_sdcs,fisher_dir)
 	    else echo "handoff-fisher_dir: no SPEF at $$name, $$parasitics"; fi; \
 	    for mode in $(HANDOFF_MODES); do \
 	        $(STAMP) --title "constraints of fisher_dir, mode $$mode, corner $$name, as sign-off reads them" \
-	            --source $(TOP)/views/fisher_dir_$${mode}_$$corner.sdc --also constraints/fisher_dir_$$mode.sdc \
+	            --source $(TOP)/views/fisher_dir_$${mode}_$$corner.sdc --also $(SDC_DIR)/fisher_dir_$$mode.sdc \
 	            --note "-reference_pin names the register at the mean clock arrival at $$name, with $$parasitics" \
 	            --out $(HANDOFF_TOP)/fisher_dir_$${mode}_$$corner.sdc || exit 1; \
 	    done; \
@@ -207,3 +211,16 @@ integration-tables:
 	python3 scripts/integration_tables.py --top $(TABLES_TOP) --bank $(TABLES_BANK) --flat $(TABLES_FLAT) \
 	    $(if $(TABLES_TOP_RUN),--top-run $(TABLES_TOP_RUN)) $(if $(TABLES_BANK_RUN),--bank-run $(TABLES_BANK_RUN)) \
 	    $(if $(TABLES_FLAT_RUN),--flat-run $(TABLES_FLAT_RUN))
+
+# Tables of the 1.0 GHz grade, with the release's figures beside them
+# TABLES_*_RUN name the grade's run records, TABLES_RELEASE_RUN the release's.
+.PHONY: integration-tables-1ghz
+integration-tables-1ghz:
+	python3 scripts/integration_tables.py --grade 1ghz --top $(BUILD)/1ghz/top/signoff-top \
+	    --bank $(BUILD)/1ghz/flow/signoff-bank --flat $(BUILD)/1ghz/targets/flat \
+	    --release-top $(BUILD)/top/signoff-top --release-bank $(BUILD)/flow/signoff-bank \
+	    --release-flat $(BUILD)/targets/flat \
+	    $(if $(TABLES_TOP_RUN),--top-run $(TABLES_TOP_RUN)) $(if $(TABLES_BANK_RUN),--bank-run $(TABLES_BANK_RUN)) \
+	    $(if $(TABLES_FLAT_RUN),--flat-run $(TABLES_FLAT_RUN)) \
+	    $(if $(TABLES_RELEASE_RUN),--release-top-run $(TABLES_RELEASE_RUN) --release-bank-run $(TABLES_RELEASE_RUN) \
+	        --release-flat-run $(TABLES_RELEASE_RUN))

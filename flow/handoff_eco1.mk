@@ -12,8 +12,8 @@ ECO1_TOP_NOTE := --note 'ECO 1 view of the top, the database of release 1.0.1 wi
 .PHONY: handoff-eco1 handoff-eco1-dir_bank handoff-eco1-fisher_dir
 
 # Both ECO folders, then the check of the ECO set
-# The release's make handoff does not run this, so that a release build never
-# builds the ECO.
+# The release's set (make handoff-release) does not run this, so that a
+# release build never builds the ECO.
 handoff-eco1: handoff-eco1-dir_bank handoff-eco1-fisher_dir
 	python3 scripts/handoff_check.py --folder eco1/dir_bank --folder eco1/fisher_dir $(HANDOFF_DIR)
 

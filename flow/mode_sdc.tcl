@@ -31,7 +31,7 @@ foreach {variable value} [list SIGNOFF_MODE $mode SIGNOFF_CORNER $corner SIGNOFF
     set ::env($variable) $value
 }
 set ::clock_tree_built 1
-source constraints/${block}_$mode.sdc
+source $sdc_dir/${block}_$mode.sdc
 set_propagated_clock [all_clocks]
 
 # Read the parasitics again, because a port load set after them is timed wrongly until then

@@ -60,3 +60,13 @@ proc read_hard_block_libs {corners} {
         }
     }
 }
+
+# Repair setup, aiming for the margin that a grade's settings may give
+# The release's settings give none, so its runs repair as before.
+proc repair_setup {} {
+    if {[info exists ::setup_margin]} {
+        repair_timing -setup -setup_margin $::setup_margin
+    } else {
+        repair_timing -setup
+    }
+}

@@ -3,11 +3,13 @@
 source flow/common/platform.tcl
 source flow/common/scan.tcl
 source flow/common/layout.tcl
+source flow/common/grade.tcl
 set block $::env(BLOCK)
 set build_dir $::env(BUILD_DIR)
 set vts $::env(VTS)
 set macros $::env(MACROS)
 source flow/$block/settings.tcl
+if {$grade ne ""} { source flow/$block/settings_$grade.tcl }
 
 # Read the cell and macro LEF
 proc read_kit_lefs {} {
@@ -39,7 +41,7 @@ proc read_kit_libs {corners} {
 
 # Load the constraints and wire estimates of a stage
 proc read_constraints {} {
-    read_sdc constraints/$::block\_func.sdc
+    read_sdc $::sdc_dir/$::block\_func.sdc
     source $::rc_tcl
     set_dont_use $::dont_use_cells
 }

@@ -7,7 +7,7 @@ read_db $build_dir/final.odb
 
 # Resolve the mode's constraints against the built tree
 set ::clock_tree_built 1
-read_sdc constraints/$block\_$mode.sdc
+read_sdc $sdc_dir/$block\_$mode.sdc
 set_propagated_clock [all_clocks]
 
 file mkdir $build_dir/views

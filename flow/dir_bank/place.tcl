@@ -21,7 +21,7 @@ repair_design
 # Legalize, then repair setup on placed wires
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup
+repair_setup
 detailed_placement
 improve_placement
 check_placement

@@ -19,7 +19,7 @@ report_stage global_route
 
 # Repair slew and load, setup, then hold at both corners, on global-route wires
 repair_design
-repair_timing -setup
+repair_setup
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement

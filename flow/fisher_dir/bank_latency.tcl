@@ -22,7 +22,7 @@ foreach memory $bank_memories {
 read_db [file join [file dirname $bank_views] final.odb]
 set ::clock_tree_built 1
 set ::block_views 1
-read_sdc constraints/${bank_master}_func.sdc
+read_sdc $sdc_dir/${bank_master}_func.sdc
 set_propagated_clock [all_clocks]
 read_spef $bank_views/${bank_master}_$name.spef
 

@@ -148,13 +148,13 @@ foreach inst [$block_db getInsts] {
 
 # Time against the built tree
 set ::clock_tree_built 1
-read_sdc constraints/$block\_func.sdc
+read_sdc $sdc_dir/$block\_func.sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair setup, then hold at both corners
 # The SRAM inputs' 50 ps hold comes with their views.
-repair_timing -setup
+repair_setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

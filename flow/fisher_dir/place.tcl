@@ -150,7 +150,7 @@ puts "place: $spine_ties tie cells of the queue SRAMs kept in the spine"
 # Legalize, then repair setup on placed wires
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup
+repair_setup
 detailed_placement
 improve_placement
 

@@ -52,7 +52,7 @@ estimate_parasitics -global_routing
 report_stage global_route
 
 # Repair timing on global-route wires, then route the changes again
-repair_timing -setup
+repair_setup
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 detailed_placement

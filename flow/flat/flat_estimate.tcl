@@ -1,6 +1,7 @@
 # Estimated parasitics for flat timing
 
 source flow/common/platform.tcl
+source flow/common/grade.tcl
 
 set level $::env(FLAT_LEVEL)
 set database $::env(FLAT_DB)
@@ -23,7 +24,7 @@ read_db $database
 
 # Set the wire estimates of the stage that wrote the database
 set ::clock_tree_built 1
-read_sdc constraints/${level}_func.sdc
+read_sdc $sdc_dir/${level}_func.sdc
 source $rc_tcl
 if {[info exists clock_wire_layer]} {
     set_wire_rc -clock -layer $clock_wire_layer

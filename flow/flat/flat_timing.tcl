@@ -1,6 +1,7 @@
 # Flat timing across the hierarchy
 
 source flow/common/platform.tcl
+source flow/common/grade.tcl
 
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
@@ -18,7 +19,7 @@ file mkdir $out_dir
 puts "flat_timing: $run, top $top_dir, bank $bank_dir, output $out_dir"
 
 # Check every input before the long reads
-set sdc_file constraints/fisher_dir_$mode.sdc
+set sdc_file $sdc_dir/fisher_dir_$mode.sdc
 foreach path [list $top_dir/layout/final.v $bank_dir/layout/final.v $top_dir/parasitics/$corner.spef \
         $bank_dir/parasitics/$corner.spef $top_dir/report.json $bank_dir/report.json $sdc_file \
         $sensor_views/${sensor_master}_[string tolower $corner].lib] {
