@@ -34,7 +34,7 @@ SDC_fisher_dir ?= $(SDC_DIR)/fisher_dir_func.sdc
 # Checks that make test runs, in order
 TEST_TARGETS := check-floorplan-cases test-check-floorplan-fisher_dir xcheck xcheck-cases scan-check-cases \
     check-targets-cases handoff-check-cases compare-views-cases check-top-kept-cases place-dir_bank eqcheck-dir_bank check-floorplan-dir_bank \
-    early-dir_bank early-synth-fisher_dir bench-ways view-corners-cases merge-gds-cases
+    early-dir_bank early-synth-fisher_dir bench-ways view-corners-cases merge-gds-cases check-bumps-cases
 
 include tools/tools.mk
 -include flow/fisher_dir/top.mk
@@ -187,12 +187,13 @@ image-dir_bank: $(BANK)/final.gds
 
 # Feed points of the bank's grid at the top's M7 straps, for the IR check
 power-sources-dir_bank: $(BANK)/final.def
-	python3 scripts/bank_power_sources.py --def $< --out signoff/dir_bank$(if $(GRADE),_$(GRADE)).power.toml
+	python3 scripts/bank_power_sources.py --def $< --out signoff/dir_bank.power.toml
 
 include flow/handoff.mk
 include flow/eco.mk
 include flow/eco_bank.mk
 include flow/eco_top.mk
+include flow/bumps.mk
 
 # Whole sign-off run of the routed bank
 # SIGNOFF_FLAGS=--release runs it against the release bars.
