@@ -21,7 +21,7 @@ BLACKBOXES_fisher_dir := dir_bank
 # Slow views of hardened blocks and black boxes that a level instantiates
 BLOCK_LIBS_dir_bank :=
 BLOCK_LIBS_fisher_dir ?=
-# Speed grade: empty for the release
+# Speed grade: empty for the release, 1ghz for the 1.0 GHz grade (flow/grade.mk)
 # A grade has constraints of its own in constraints/GRADE, and each level's
 # flow/LEVEL/settings_GRADE.tcl is read after the release's settings.
 GRADE ?=
@@ -187,19 +187,23 @@ image-dir_bank: $(BANK)/final.gds
 
 # Feed points of the bank's grid at the top's M7 straps, for the IR check
 power-sources-dir_bank: $(BANK)/final.def
-	python3 scripts/bank_power_sources.py --def $< --out signoff/dir_bank.power.toml
+	python3 scripts/bank_power_sources.py --def $< --out signoff/dir_bank$(if $(GRADE),_$(GRADE)).power.toml
 
 include flow/handoff.mk
 include flow/eco.mk
 include flow/eco_bank.mk
 include flow/eco_top.mk
+include flow/grade.mk
 include flow/bumps.mk
 
 # Whole sign-off run of the routed bank
-# SIGNOFF_FLAGS=--release runs it against the release bars.
+# SIGNOFF_FLAGS=--release runs it against the release bars. SIGNOFF_JOBS
+# sets the sign-off command's parallel jobs alone; the layout keeps THREADS,
+# so that its results stay those of its pinned thread count.
 SIGNOFF_FLAGS ?=
+SIGNOFF_JOBS ?= $(THREADS)
 signoff-dir_bank: views-dir_bank final-dir_bank
-	signoff run signoff/dir_bank.toml --out $(BUILD)/flow/signoff-bank -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/dir_bank.toml --out $(BUILD)/flow/signoff-bank -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Equivalence of the placed bank with its RTL
 eqcheck-dir_bank: $(BANK)/place.def
@@ -372,9 +376,9 @@ check-targets:
 	python3 scripts/check_targets.py --top $(FLAT_TOP) --bank $(FLAT_BANK) --flat $(FLAT)
 
 # Every level from its RTL to GDS, signed off, then the project's own checks,
-# the hand-off views and the integration tables, and then ECO 1 on the
-# released bank in its own folder, signed off at both levels with the same
-# checks
+# the hand-off views and the integration tables, then ECO 1 on the released
+# bank in its own folder, signed off at both levels with the same checks, and
+# then the 1.0 GHz grade in its own folder (make signoff-1ghz runs it alone)
 # Every step runs even when one before it fails, and the target fails at the
 # end if any did.
 # The top's sign-off reads the bank's run through its [[macro]] report. With
@@ -386,7 +390,7 @@ signoff:
 	run() { echo "signoff: $$*"; "$$@" || failed="$$failed\n  $$*"; }; \
 	run $(MAKE) --no-print-directory signoff-dir_bank; \
 	run $(MAKE) --no-print-directory final-fisher_dir; \
-	run signoff run signoff/fisher_dir.toml --out $(BUILD)/top/signoff-top -j $(THREADS) $(SIGNOFF_FLAGS); \
+	run signoff run signoff/fisher_dir.toml --out $(BUILD)/top/signoff-top -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
 	run $(MAKE) --no-print-directory flat-timing FLAT_TOP=$(BUILD)/top/signoff-top FLAT_BANK=$(BUILD)/flow/signoff-bank; \
 	run $(MAKE) --no-print-directory check-targets FLAT_TOP=$(BUILD)/top/signoff-top FLAT_BANK=$(BUILD)/flow/signoff-bank; \
 	run python3 scripts/check_floorplan.py dir_bank --def $(BANK)/place.def; \
@@ -421,6 +425,7 @@ signoff:
 	    --report fisher_dir=$(TOP)/place.log --report dir_bank=$(BANK)/place.log --out $(ECO1_XCHECK)/scan_fisher_dir; \
 	run $(MAKE) --no-print-directory handoff-eco1; \
 	run $(MAKE) --no-print-directory view-corners-eco1; \
+	run $(MAKE) --no-print-directory signoff-1ghz SIGNOFF_RUN=$(SIGNOFF_RUN); \
 	if [ -n "$$failed" ]; then printf "signoff: failed:$$failed\n"; exit 1; fi; echo "signoff: every step passed"
 
 # Constraints of the top on its synthesized netlist, for CI

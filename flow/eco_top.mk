@@ -39,10 +39,10 @@ $(ECO1_TOP)/start.odb: $(TOP)/final.def $(BANK)/views/dir_bank_ss.lib $(QUEUE_LE
 
 # Whole sign-off runs of the ECO, bank first
 eco1-signoff-dir_bank: eco1-synth-dir_bank eco1-dir_bank eco1-views-dir_bank
-	signoff run signoff/dir_bank_eco1.toml --out $(ECO1_SIGNOFF_BANK) -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/dir_bank_eco1.toml --out $(ECO1_SIGNOFF_BANK) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 eco1-signoff-fisher_dir: eco1-final-fisher_dir $(ECO1_TOP)/start.odb
-	signoff run signoff/fisher_dir_eco1.toml --out $(ECO1_SIGNOFF_TOP) -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/fisher_dir_eco1.toml --out $(ECO1_SIGNOFF_TOP) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # Flat timing and the own targets on the ECO's sign-off output
 eco1-flat-timing:

@@ -32,8 +32,9 @@ define mode_sdc
 	@grep -A1 '^mode_sdc:$$' $(BUILD)/$(1)/mode_sdc_$(2).log | tail -1
 endef
 
-# Every view and its header: the release's set, then ECO 1's beside it
-handoff: handoff-release handoff-eco1
+# Every view and its header: the release's set, then ECO 1's and the grade's
+# beside it
+handoff: handoff-release handoff-eco1 handoff-1ghz
 
 # The release's whole set, then the check
 handoff-release: handoff-dir_bank handoff-fisher_dir handoff-sensor

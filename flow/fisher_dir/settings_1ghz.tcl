@@ -1,0 +1,9 @@
+# Fisher-DIR top settings of the 1.0 GHz grade
+# Read after the release's settings (flow/fisher_dir/settings.tcl); each
+# value set here is the grade's own, and the rest are the release's.
+
+# Repair
+# Sign-off read the release's routed top 4.5 ps worse than the flow's own
+# final timing, and the pass-through inputs spend 120 to 210 ps of their
+# 310 ps on hold buffers, so setup repair aims for 20 ps.
+set setup_margin 20

@@ -1,0 +1,77 @@
+# The 1.0 GHz grade
+
+# Release 1.1's function (the ECO 1 copy of the sources) built again from
+# synthesis at a 1.0 ns core clock, in a folder of its own. make grade-TARGET
+# runs any target of this Makefile for the grade, such as
+# grade-place-dir_bank; the grade's constraints and settings then follow
+# from GRADE.
+GRADE_BUILD := $(BUILD)/1ghz
+# The bank views are named too, since the release's make exports its own.
+GRADE_VARIABLES := GRADE=1ghz BUILD=$(GRADE_BUILD) DESIGN_dir_bank=$(ECO1_SOURCE)/designs/dir_bank.json \
+    DESIGN_fisher_dir=$(ECO1_SOURCE)/design.json BANK_VIEWS=$(GRADE_BUILD)/dir_bank/views
+GRADE_SIGNOFF_BANK := $(GRADE_BUILD)/flow/signoff-bank
+GRADE_SIGNOFF_TOP := $(GRADE_BUILD)/top/signoff-top
+GRADE_FLAT := $(GRADE_BUILD)/targets/flat
+GRADE_XCHECK := $(GRADE_BUILD)/xcheck
+
+.PHONY: signoff-1ghz grade-signoff-dir_bank grade-signoff-fisher_dir grade-flat-timing grade-check-targets \
+        grade-eqcheck
+
+grade-%: $(ECO1)/source.done FORCE
+	@$(MAKE) --no-print-directory $(GRADE_VARIABLES) $*
+
+# Whole sign-off runs of the grade, bank first
+grade-signoff-dir_bank: $(ECO1)/source.done
+	@$(MAKE) --no-print-directory $(GRADE_VARIABLES) views-dir_bank final-dir_bank
+	signoff run signoff/dir_bank_1ghz.toml --out $(GRADE_SIGNOFF_BANK) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+grade-signoff-fisher_dir: $(ECO1)/source.done
+	@$(MAKE) --no-print-directory $(GRADE_VARIABLES) final-fisher_dir
+	signoff run signoff/fisher_dir_1ghz.toml --out $(GRADE_SIGNOFF_TOP) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# Flat timing and the own targets on the grade's sign-off output
+grade-flat-timing:
+	@$(MAKE) --no-print-directory $(GRADE_VARIABLES) flat-timing FLAT=$(GRADE_FLAT) FLAT_TOP=$(GRADE_SIGNOFF_TOP) \
+	    FLAT_BANK=$(GRADE_SIGNOFF_BANK)
+
+grade-check-targets:
+	python3 scripts/check_targets.py --top $(GRADE_SIGNOFF_TOP) --bank $(GRADE_SIGNOFF_BANK) --flat $(GRADE_FLAT) \
+	    --config signoff/fisher_dir_1ghz.toml --limits signoff/fisher_dir_1ghz.limits.toml
+
+# Equivalence of the placed grade bank, scan taken off, with the ECO 1 sources
+# The sign-off runs prove both levels' routed netlists against the same RTL.
+grade-eqcheck: $(ECO1)/source.done
+	@$(MAKE) --no-print-directory $(GRADE_VARIABLES) eqcheck-dir_bank
+
+# The grade from synthesis to sign-off, then the own checks and hand-off views
+# Every step runs even when one before it fails, and the target fails at the
+# end if any did.
+signoff-1ghz:
+	@failed=""; \
+	run() { echo "signoff-1ghz: $$*"; "$$@" || failed="$$failed\n  $$*"; }; \
+	run $(MAKE) --no-print-directory grade-signoff-dir_bank; \
+	run $(MAKE) --no-print-directory grade-signoff-fisher_dir; \
+	run $(MAKE) --no-print-directory grade-flat-timing; \
+	run $(MAKE) --no-print-directory grade-check-targets; \
+	run $(MAKE) --no-print-directory grade-check-bumps; \
+	run $(MAKE) --no-print-directory grade-eqcheck; \
+	run python3 scripts/check_floorplan.py dir_bank --def $(GRADE_BUILD)/dir_bank/place.def; \
+	run env BANK_VIEWS=$(GRADE_BUILD)/dir_bank/views BANK_DEF=$(GRADE_BUILD)/dir_bank/final.def \
+	    python3 scripts/check_floorplan.py fisher_dir --def $(GRADE_BUILD)/fisher_dir/place.def; \
+	run python3 scripts/xcheck.py dir_bank --netlist $(GRADE_BUILD)/dir_bank/final.v --out $(GRADE_XCHECK)/dir_bank_gates; \
+	run python3 scripts/scan_shift_check.py --top dir_bank --netlist $(GRADE_BUILD)/dir_bank/final.v \
+	    --report dir_bank=$(GRADE_BUILD)/dir_bank/place.log --out $(GRADE_XCHECK)/scan_dir_bank; \
+	run python3 scripts/xcheck.py fisher_dir --netlist $(GRADE_BUILD)/fisher_dir/final.v \
+	    --netlist $(GRADE_BUILD)/dir_bank/final.v --out $(GRADE_XCHECK)/fisher_dir_gates; \
+	run python3 scripts/scan_shift_check.py --top fisher_dir --netlist $(GRADE_BUILD)/fisher_dir/final.v \
+	    --netlist $(GRADE_BUILD)/dir_bank/final.v --report fisher_dir=$(GRADE_BUILD)/fisher_dir/place.log \
+	    --report dir_bank=$(GRADE_BUILD)/dir_bank/place.log --out $(GRADE_XCHECK)/scan_fisher_dir; \
+	run $(MAKE) --no-print-directory handoff-1ghz; \
+	run $(MAKE) --no-print-directory grade-view-corners; \
+	if [ -n "$$failed" ]; then printf "signoff-1ghz: failed:$$failed\n"; exit 1; fi; echo "signoff-1ghz: every step passed"
+
+# The grade's views beside the release's, in the hand-off's folder 1ghz
+.PHONY: handoff-1ghz
+handoff-1ghz: $(ECO1)/source.done
+	@$(MAKE) --no-print-directory $(GRADE_VARIABLES) HANDOFF_DIR=$(BUILD)/handoff/1ghz handoff-dir_bank handoff-fisher_dir
+	python3 scripts/handoff_check.py --folder dir_bank --folder fisher_dir $(BUILD)/handoff/1ghz
