@@ -183,7 +183,7 @@ $(BANK)/views/dir_bank_ss.lib: $(BANK)/views.inputs
 # Picture of the routed bank for the documents
 image-dir_bank: $(BANK)/final.gds
 	@mkdir -p doc/images
-	python3 scripts/layout_image.py --gds $< --top dir_bank --width 600 --out doc/images/dir_bank.png
+	python3 scripts/layout_image.py --gds $< --top dir_bank --width 600 --out doc/images/dir_bank$(if $(GRADE),_$(GRADE)).png
 
 # Feed points of the bank's grid at the top's M7 straps, for the IR check
 power-sources-dir_bank: $(BANK)/final.def

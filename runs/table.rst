@@ -462,3 +462,14 @@ named in the first column.
      - 0 markers
      - 5,900 (top), 7,218 / 7,220 (bank, release / ECO 1)
      - 32,470 (top), 9,080 / 9,084 (bank, release / ECO 1)
+   * - `grade-1ghz-layout-1 <grade-1ghz-layout-1.rst>`_
+     - 2026-12-21
+     - uncommitted
+     - 1.0 GHz grade, both levels to routing: release settings (1), setup repair margins of 30 and 20 ps (2), the top again with the grade's bank views (2b at high synthesis effort, 2c at the default)
+     - +41.5 (bank, 2), +53.5 (top, 2c), flow's timing
+     - 0
+     - +11.0 (FF, bank), +8.0 (FF, top)
+     - 62 (bank), 3 (top) tracks
+     - 0 markers
+     - 7,290 (bank), 50,545 (top with its banks and SRAMs), flow's design area
+     - 9,378 (bank), 30,723 (top)

@@ -118,7 +118,7 @@ $(TOP)/final.gds: $(TOP)/final.def scripts/merge_gds.py
 
 # Picture of the top for the documents
 image-fisher_dir: $(TOP)/final.gds
-	python3 scripts/layout_image.py --gds $< --top fisher_dir --out doc/images/fisher_dir.png
+	python3 scripts/layout_image.py --gds $< --top fisher_dir --out doc/images/fisher_dir$(if $(GRADE),_$(GRADE)).png
 
 # Bump feed points for the IR analysis, from the routed grid
 power-sources-fisher_dir: $(TOP)/final.def
