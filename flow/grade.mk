@@ -7,8 +7,11 @@
 # from GRADE.
 GRADE_BUILD := $(BUILD)/1ghz
 # The bank views are named too, since the release's make exports its own.
+# The top's floorplan takes its pass-through pins from the release's routed
+# top, so the grade needs the release built first.
 GRADE_VARIABLES := GRADE=1ghz BUILD=$(GRADE_BUILD) DESIGN_dir_bank=$(ECO1_SOURCE)/designs/dir_bank.json \
-    DESIGN_fisher_dir=$(ECO1_SOURCE)/design.json BANK_VIEWS=$(GRADE_BUILD)/dir_bank/views
+    DESIGN_fisher_dir=$(ECO1_SOURCE)/design.json BANK_VIEWS=$(GRADE_BUILD)/dir_bank/views \
+    RELEASE_TOP_DEF=$(TOP)/final.def
 GRADE_SIGNOFF_BANK := $(GRADE_BUILD)/flow/signoff-bank
 GRADE_SIGNOFF_TOP := $(GRADE_BUILD)/top/signoff-top
 GRADE_FLAT := $(GRADE_BUILD)/targets/flat
@@ -17,15 +20,15 @@ GRADE_XCHECK := $(GRADE_BUILD)/xcheck
 .PHONY: signoff-1ghz grade-signoff-dir_bank grade-signoff-fisher_dir grade-flat-timing grade-check-targets \
         grade-eqcheck
 
-grade-%: $(ECO1)/source.done FORCE
+grade-%: $(ECO1)/source.done $(TOP)/final.def FORCE
 	@$(MAKE) --no-print-directory $(GRADE_VARIABLES) $*
 
 # Whole sign-off runs of the grade, bank first
-grade-signoff-dir_bank: $(ECO1)/source.done
+grade-signoff-dir_bank: $(ECO1)/source.done $(TOP)/final.def
 	@$(MAKE) --no-print-directory $(GRADE_VARIABLES) views-dir_bank final-dir_bank
 	signoff run signoff/dir_bank_1ghz.toml --out $(GRADE_SIGNOFF_BANK) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
-grade-signoff-fisher_dir: $(ECO1)/source.done
+grade-signoff-fisher_dir: $(ECO1)/source.done $(TOP)/final.def
 	@$(MAKE) --no-print-directory $(GRADE_VARIABLES) final-fisher_dir
 	signoff run signoff/fisher_dir_1ghz.toml --out $(GRADE_SIGNOFF_TOP) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
@@ -40,7 +43,7 @@ grade-check-targets:
 
 # Equivalence of the placed grade bank, scan taken off, with the ECO 1 sources
 # The sign-off runs prove both levels' routed netlists against the same RTL.
-grade-eqcheck: $(ECO1)/source.done
+grade-eqcheck: $(ECO1)/source.done $(TOP)/final.def
 	@$(MAKE) --no-print-directory $(GRADE_VARIABLES) eqcheck-dir_bank
 
 # The grade from synthesis to sign-off, then the own checks and hand-off views
@@ -68,10 +71,13 @@ signoff-1ghz:
 	    --report dir_bank=$(GRADE_BUILD)/dir_bank/place.log --out $(GRADE_XCHECK)/scan_fisher_dir; \
 	run $(MAKE) --no-print-directory handoff-1ghz; \
 	run $(MAKE) --no-print-directory grade-view-corners; \
+	run $(MAKE) --no-print-directory integration-tables-1ghz TABLES_TOP_RUN=$(SIGNOFF_RUN) TABLES_BANK_RUN=$(SIGNOFF_RUN) \
+	    TABLES_FLAT_RUN=$(SIGNOFF_RUN) TABLES_RELEASE_TOP_RUN=$(SIGNOFF_RUN) TABLES_RELEASE_BANK_RUN=$(SIGNOFF_RUN) \
+	    TABLES_RELEASE_FLAT_RUN=$(SIGNOFF_RUN); \
 	if [ -n "$$failed" ]; then printf "signoff-1ghz: failed:$$failed\n"; exit 1; fi; echo "signoff-1ghz: every step passed"
 
 # The grade's views beside the release's, in the hand-off's folder 1ghz
 .PHONY: handoff-1ghz
-handoff-1ghz: $(ECO1)/source.done
+handoff-1ghz: $(ECO1)/source.done $(TOP)/final.def
 	@$(MAKE) --no-print-directory $(GRADE_VARIABLES) HANDOFF_DIR=$(BUILD)/handoff/1ghz handoff-dir_bank handoff-fisher_dir
 	python3 scripts/handoff_check.py --folder dir_bank --folder fisher_dir $(BUILD)/handoff/1ghz

@@ -13,7 +13,7 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 # shift clock, so it settles long before the capture edge and is timed in
 # shift only. The shift paths into the scan flops' SI pins stay timed here
 # too, since the flops' checks on SI do not depend on SE, so they get hold
-# repair with scan_en held.
+# repair with scan_en held. scan_in keeps the functional input budget.
 set_case_analysis 0 [get_ports scan_en]
 
 # Port drivers and loads
@@ -46,11 +46,8 @@ set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 650 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
-# Scan ports in the functional mode
-# With scan_en held at 0, scan_in reaches only the SI pins of the chains'
-# first flops, which do not load it (the equivalence check of each netlist
-# with scan_en at 0 against the RTL, where scan_in is not read, proves it),
-# and the RTL drives scan_out low, so no functional value leaves through it.
-# Both are timed for setup in shift, on the 10 ns clock; hold stays here.
-set_false_path -setup -from [get_ports {scan_in[*]}]
+# Scan outputs in the functional mode
+# The RTL drives scan_out low, so no functional value leaves through it,
+# and the chains' last flops reach it only in shift. Time its setup there,
+# on the 10 ns clock, and keep its hold check here.
 set_false_path -setup -to [get_ports {scan_out[*]}]

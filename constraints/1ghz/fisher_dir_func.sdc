@@ -71,12 +71,10 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 # Scan ports
 # Hold scan_en at 0. The slice has no at-speed capture: scan_en changes only
 # between shift and a capture on the 10 ns shift clock, so it settles long
-# before the capture edge and is timed in shift only. With scan_en at 0,
-# scan_in reaches only the SI pins of the chains' first flops, which do not
-# load it (the equivalence check of each netlist with scan_en at 0 against
-# the RTL, where scan_in is not read, proves it), and the RTL drives scan_out
-# low, so no functional value leaves through it. Both keep their budgets on
-# the clock of their chain for hold; their setup is timed in shift.
+# before the capture edge and is timed in shift only. scan_in keeps the
+# south budget. The RTL drives scan_out low, so no functional value leaves
+# through it, and the chains' last flops reach it only in shift: its setup
+# is timed there, on the 10 ns clock, and its hold check stays here.
 set_case_analysis 0 [get_ports scan_en]
 set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22]}]
@@ -88,7 +86,6 @@ set_input_delay {*}$apb_outside -max 4000 [get_ports {scan_in[23]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[23]}]
 set_output_delay {*}$apb_outside -max 4000 [get_ports {scan_out[23]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[23]}]
-set_false_path -setup -from [get_ports {scan_in[*]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # Asynchronous resets

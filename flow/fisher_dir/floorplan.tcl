@@ -516,12 +516,47 @@ proc place_edge_pins {ports y low high} {
 place_edge_pins [dict get $sides south] 0.2 $spine_left $spine_right
 place_edge_pins [dict get $sides north] [expr {$die_height - 0.2}] $gap_left $gap_right
 
+# Place pins where a routed DEF has them
+# Only plain signal pins with one shape are read, which every pass-through
+# pin is; a port that the DEF lacks stops the stage.
+proc keep_pins {path ports} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    set start [string first "\nPINS " $text]
+    set end [string first "\nEND PINS" $text]
+    if {![regexp {UNITS DISTANCE MICRONS (\d+)} $text -> units] || $start < 0 || $end < $start} {
+        error "floorplan: $path has no units or no PINS section"
+    }
+    set scale [expr {double([$::block_db getDefUnits]) / $units}]
+    set pattern {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;}
+    set shapes {}
+    foreach {match name layer x1 y1 x2 y2 status x y} [regexp -all -inline -- $pattern [string range $text $start $end]] {
+        dict set shapes $name [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] $status]
+    }
+    foreach port $ports {
+        if {![dict exists $shapes $port]} { error "floorplan: $path has no pin $port" }
+        lassign [dict get $shapes $port] layer x1 y1 x2 y2 status
+        set bterm [$::block_db findBTerm $port]
+        foreach old [$bterm getBPins] { odb::dbBPin_destroy $old }
+        set bpin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $bpin [$::tech findLayer $layer] {*}[lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $scale)} }]
+        $bpin setPlacementStatus $status
+    }
+    puts "floorplan: [llength $ports] pins placed as in $path"
+}
+
 # Spread the pass-through pins over the band height on M4 and M6
-# They keep 1 um from the band's edges, so that no pin touches a bank.
-set band_range [format %.3f-%.3f [expr {$band_bottom + 1.0}] [expr {$band_top - 1.0}]]
-set_io_pin_constraint -pin_names [dict get $sides west] -region left:$band_range
-set_io_pin_constraint -pin_names [dict get $sides east] -region right:$band_range
-place_pins -hor_layers $side_pin_layers -ver_layers [lindex $spine_pin_layers end] -min_distance 2 -min_distance_in_tracks
+# They keep 1 um from the band's edges, so that no pin touches a bank. A
+# grade that must drop into the release's place takes the release's pins.
+if {[info exists kept_pins_def]} {
+    keep_pins $kept_pins_def [concat [dict get $sides west] [dict get $sides east]]
+} else {
+    set band_range [format %.3f-%.3f [expr {$band_bottom + 1.0}] [expr {$band_top - 1.0}]]
+    set_io_pin_constraint -pin_names [dict get $sides west] -region left:$band_range
+    set_io_pin_constraint -pin_names [dict get $sides east] -region right:$band_range
+    place_pins -hor_layers $side_pin_layers -ver_layers [lindex $spine_pin_layers end] -min_distance 2 -min_distance_in_tracks
+}
 dict for {side ports} $sides {
     puts "floorplan: [llength $ports] pins on the $side edge"
 }

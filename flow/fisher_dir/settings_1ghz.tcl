@@ -7,3 +7,9 @@
 # final timing, and the pass-through inputs spend 120 to 210 ps of their
 # 310 ps on hold buffers, so setup repair aims for 20 ps.
 set setup_margin 20
+
+# Pins
+# The grade drops into the release's place. The pin placer would spread the
+# pass-through pins by the grade's own netlist, so they are taken from the
+# release's routed top, which make names.
+set kept_pins_def $::env(RELEASE_TOP_DEF)

@@ -6,6 +6,9 @@ TOP := $(BUILD)/fisher_dir
 # (make bank-outline-views, then BANK_VIEWS=$(BUILD)/bank_outline).
 BANK_VIEWS ?= $(BUILD)/dir_bank/views
 export BANK_VIEWS
+# A grade's floorplan may keep the pins of the release's routed top
+RELEASE_TOP_DEF ?=
+export RELEASE_TOP_DEF
 BANK_VIEW_FILES = $(BANK_VIEWS)/dir_bank.lef $(BANK_VIEWS)/dir_bank_ss.lib
 BANK_CORNER_FILES = $(BANK_VIEWS)/dir_bank_ff.lib $(BANK_VIEWS)/dir_bank_ss.spef $(BANK_VIEWS)/dir_bank_ff.spef \
     $(dir $(BANK_VIEWS))final.odb
@@ -46,7 +49,7 @@ $(TOP)/floorplan.inputs: $(TOP)/synth.v $(QUEUE_LEF) FORCE
 	@for view in $(BANK_VIEW_FILES); do \
 	    test -f $$view || { echo "floorplan-fisher_dir: $$view is missing"; exit 1; }; done
 	$(call update_stamp,$@,$(TOP)/synth.v $(QUEUE_LEF) $(BANK_VIEW_FILES) flow/fisher_dir/floorplan.tcl \
-	    flow/fisher_dir/pdn.tcl $(TOP_FLOW),$(VTS) $(MACROS_fisher_dir) $(THREADS) $(BANK_VIEWS))
+	    flow/fisher_dir/pdn.tcl $(RELEASE_TOP_DEF) $(TOP_FLOW),$(VTS) $(MACROS_fisher_dir) $(THREADS) $(BANK_VIEWS))
 
 $(TOP)/floorplan.def: $(TOP)/floorplan.inputs
 	$(call run_pnr,fisher_dir,floorplan)
