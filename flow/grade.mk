@@ -24,13 +24,16 @@ grade-%: $(ECO1)/source.done $(TOP)/final.def FORCE
 	@$(MAKE) --no-print-directory $(GRADE_VARIABLES) $*
 
 # Whole sign-off runs of the grade, bank first
+# GRADE_SIGNOFF_FLAGS gives the grade's runs flags of their own, such as
+# --record for a grade's first figures.
+GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 grade-signoff-dir_bank: $(ECO1)/source.done $(TOP)/final.def
 	@$(MAKE) --no-print-directory $(GRADE_VARIABLES) views-dir_bank final-dir_bank
-	signoff run signoff/dir_bank_1ghz.toml --out $(GRADE_SIGNOFF_BANK) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/dir_bank_1ghz.toml --out $(GRADE_SIGNOFF_BANK) -j $(SIGNOFF_JOBS) $(GRADE_SIGNOFF_FLAGS)
 
 grade-signoff-fisher_dir: $(ECO1)/source.done $(TOP)/final.def
 	@$(MAKE) --no-print-directory $(GRADE_VARIABLES) final-fisher_dir
-	signoff run signoff/fisher_dir_1ghz.toml --out $(GRADE_SIGNOFF_TOP) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/fisher_dir_1ghz.toml --out $(GRADE_SIGNOFF_TOP) -j $(SIGNOFF_JOBS) $(GRADE_SIGNOFF_FLAGS)
 
 # Flat timing and the own targets on the grade's sign-off output
 grade-flat-timing:
@@ -59,7 +62,7 @@ signoff-1ghz:
 	run $(MAKE) --no-print-directory grade-check-bumps; \
 	run $(MAKE) --no-print-directory grade-eqcheck; \
 	run python3 scripts/check_floorplan.py dir_bank --def $(GRADE_BUILD)/dir_bank/place.def; \
-	run env BANK_VIEWS=$(GRADE_BUILD)/dir_bank/views BANK_DEF=$(GRADE_BUILD)/dir_bank/final.def \
+	run env BANK_VIEWS=$(GRADE_BUILD)/dir_bank/views BANK_DEF=$(GRADE_BUILD)/dir_bank/place.def \
 	    python3 scripts/check_floorplan.py fisher_dir --def $(GRADE_BUILD)/fisher_dir/place.def; \
 	run python3 scripts/xcheck.py dir_bank --netlist $(GRADE_BUILD)/dir_bank/final.v --out $(GRADE_XCHECK)/dir_bank_gates; \
 	run python3 scripts/scan_shift_check.py --top dir_bank --netlist $(GRADE_BUILD)/dir_bank/final.v \

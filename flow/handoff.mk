@@ -214,7 +214,11 @@ integration-tables:
 	    $(if $(TABLES_FLAT_RUN),--flat-run $(TABLES_FLAT_RUN))
 
 # Tables of the 1.0 GHz grade, with the release's figures beside them
-# TABLES_*_RUN name the grade's run records, TABLES_RELEASE_RUN the release's.
+# TABLES_*_RUN name the grade's run records, TABLES_RELEASE_RUN the release's,
+# or TABLES_RELEASE_TOP_RUN and the like one release folder's.
+TABLES_RELEASE_TOP_RUN ?= $(TABLES_RELEASE_RUN)
+TABLES_RELEASE_BANK_RUN ?= $(TABLES_RELEASE_RUN)
+TABLES_RELEASE_FLAT_RUN ?= $(TABLES_RELEASE_RUN)
 .PHONY: integration-tables-1ghz
 integration-tables-1ghz:
 	python3 scripts/integration_tables.py --grade 1ghz --top $(BUILD)/1ghz/top/signoff-top \
@@ -223,5 +227,6 @@ integration-tables-1ghz:
 	    --release-flat $(BUILD)/targets/flat \
 	    $(if $(TABLES_TOP_RUN),--top-run $(TABLES_TOP_RUN)) $(if $(TABLES_BANK_RUN),--bank-run $(TABLES_BANK_RUN)) \
 	    $(if $(TABLES_FLAT_RUN),--flat-run $(TABLES_FLAT_RUN)) \
-	    $(if $(TABLES_RELEASE_RUN),--release-top-run $(TABLES_RELEASE_RUN) --release-bank-run $(TABLES_RELEASE_RUN) \
-	        --release-flat-run $(TABLES_RELEASE_RUN))
+	    $(if $(TABLES_RELEASE_TOP_RUN),--release-top-run $(TABLES_RELEASE_TOP_RUN)) \
+	    $(if $(TABLES_RELEASE_BANK_RUN),--release-bank-run $(TABLES_RELEASE_BANK_RUN)) \
+	    $(if $(TABLES_RELEASE_FLAT_RUN),--release-flat-run $(TABLES_RELEASE_FLAT_RUN))

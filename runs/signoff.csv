@@ -22,6 +22,29 @@ dir_bank,setup_slack_ns,0.072981
 dir_bank,synth_cells,6803
 dir_bank,timed_endpoints,5376
 dir_bank,wire_length_um,109370
+dir_bank-1ghz,bench_acks_per_kcycle,1000
+dir_bank-1ghz,bench_apb_back_to_back_transfers,153
+dir_bank-1ghz,bench_apb_max_wait_states,23
+dir_bank-1ghz,bench_completion_wait_cycles,8
+dir_bank-1ghz,bench_fill_egress_stall_cycles,3846
+dir_bank-1ghz,bench_fill_peak_egress_messages,129
+dir_bank-1ghz,bench_fill_peak_request_queue,128
+dir_bank-1ghz,bench_fill_peak_transactions,32
+dir_bank-1ghz,bench_max_latency_cycles,9
+dir_bank-1ghz,bench_passthrough_cycles,2
+dir_bank-1ghz,bench_requests_per_kcycle,1000
+dir_bank-1ghz,cell_area_um2,1263.94
+dir_bank-1ghz,core_area_um2,10746
+dir_bank-1ghz,die_area_um2,11203.3
+dir_bank-1ghz,excepted_endpoints,4
+dir_bank-1ghz,exceptions,3
+dir_bank-1ghz,hold_slack_ns,0.009831
+dir_bank-1ghz,period_ns,1
+dir_bank-1ghz,power_mw,80.0078
+dir_bank-1ghz,setup_slack_ns,0.037142
+dir_bank-1ghz,synth_cells,7098
+dir_bank-1ghz,timed_endpoints,5372
+dir_bank-1ghz,wire_length_um,113469
 dir_bank-eco1,bench_acks_per_kcycle,1000
 dir_bank-eco1,bench_apb_back_to_back_transfers,153
 dir_bank-eco1,bench_apb_max_wait_states,23
