@@ -200,7 +200,8 @@ def read_flat_table(flat, mode, corner, kind, columns):
             if len(line.split("\t")) != len(columns) or row["direction"] not in ("in", "out") \
                     or row["check"] not in ("setup", "hold"):
                 raise ValueError
-            if row["slack_ps"] == "constant":
+            row["false_path"] = row["slack_ps"] == "false"
+            if row["slack_ps"] in ("constant", "false"):
                 row["slack_ps"] = None
             else:
                 row["slack_ps"] = float(row["slack_ps"])
@@ -443,6 +444,11 @@ def signed(value):
     return "held constant" if value is None else f"{value:+.1f}"
 
 
+def untimed(rows):
+    """Why rows carry no slack: a false path of the SDC on every path, or case analysis."""
+    return "false path, timed in shift" if any(row.get("false_path") for row in rows) else "held constant"
+
+
 def interface_block(flat, interfaces, summaries, limits, config):
     rows = [cells for _, cells in interface_rows(interfaces, summaries, limits, config)]
     return table(f"Interface slack of the top, worst setup and hold, flat with both levels (ps) ({flat.label})",
@@ -486,7 +492,8 @@ def interface_rows(interfaces, summaries, limits, config):
                 label = f"{name}, {mode_name} mode" if name in repeated else name
                 cells = [label, f"{way}s: {', '.join(f'``{bus}``' for bus in buses)}",
                          " or ".join(f"{value:.0f}" for value in setup["budget_ps"]) or "none, held constant"]
-                cells += [signed(found[key]["slack_ps"]) for key in CHECKS]
+                cells += [untimed([found[key]]) if found[key]["slack_ps"] is None else signed(found[key]["slack_ps"])
+                          for key in CHECKS]
                 rows.append(((mode, name, direction), cells))
     for mode in ("func", "shift"):
         cells = ["every path of both levels", f"mode {mode}", "all budgets"]
@@ -563,8 +570,9 @@ def bank_ports_block(bank, flat, clocks, port_slack):
     for name, side in sorted(listed, key=lambda item: (item[1], item[0])):
         cells = [f"``{name}``", side]
         for corner, check in CHECKS:
-            worst = worst_row([port_slack[("func", corner, copy, name, side, check)] for copy in BANKS])
-            cells.append("held constant" if worst is None else f"{worst['slack_ps']:+.1f} (``{worst['bank']}``)")
+            found = [port_slack[("func", corner, copy, name, side, check)] for copy in BANKS]
+            worst = worst_row(found)
+            cells.append(untimed(found) if worst is None else f"{worst['slack_ps']:+.1f} (``{worst['bank']}``)")
         rows.append(cells)
     slack_table = table(f"Worst slack through each bank port over the four copies, functional mode, flat with both"
                         f" levels (ps) ({flat.label})",
@@ -602,9 +610,10 @@ def placements_block(flat, port_slack, layout):
             for side in ("in", "out"):
                 cells = [f"``{bank}`` ({orient} at {x:.3f}, {y:.3f})", mode, side]
                 for corner, check in CHECKS:
-                    worst = worst_row([row for key, row in port_slack.items()
-                                       if key[:3] == (mode, corner, bank) and key[4:] == (side, check)])
-                    cells.append("held constant" if worst is None
+                    found = [row for key, row in port_slack.items()
+                             if key[:3] == (mode, corner, bank) and key[4:] == (side, check)]
+                    worst = worst_row(found)
+                    cells.append(untimed(found) if worst is None
                                  else f"{worst['slack_ps']:+.1f} (``{worst['port']}``)")
                 rows.append(cells)
     return table(f"Worst slack through the ports of each bank copy, flat with both levels (ps) ({flat.label})",
@@ -1034,8 +1043,9 @@ def grade_bank_ports_block(name, grade, release):
         checks = [(grade, corner, check) for corner, check in CHECKS]
         checks += [(release, "SS", "setup"), (release, "FF", "hold")]
         for runs, corner, check in checks:
-            worst = worst_row([runs.port_slack[("func", corner, copy, port, side, check)] for copy in BANKS])
-            cells.append("held constant" if worst is None else f"{worst['slack_ps']:+.1f} (``{worst['bank']}``)")
+            found = [runs.port_slack[("func", corner, copy, port, side, check)] for copy in BANKS]
+            worst = worst_row(found)
+            cells.append(untimed(found) if worst is None else f"{worst['slack_ps']:+.1f} (``{worst['bank']}``)")
         rows.append(cells)
     slack_table = table(runs_title(f"Worst slack through each bank port over the four copies, functional mode, flat"
                                    f" with both levels, the {name} grade beside the release (ps)", grade, release,

@@ -113,6 +113,50 @@ if {$clock_tree} {
 }
 read_spef $top_dir/parasitics/$corner.spef
 
+# Collect the ports whose setup or hold a false path of the SDC leaves out
+# The 1.0 GHz grade leaves the setup of scan_out to the shift mode. Only
+# false paths from or to ports alone are collected; others name no port.
+set stream [open $sdc_file]
+set text [string map [list "\\\n" " "] [read $stream]]
+close $stream
+set excepted {}
+foreach command [regexp -all -inline -line {^set_false_path .*$} $text] {
+    if {![regexp {^set_false_path (-setup |-hold )?-(from|to) \[get_ports (?:\{([^\{\}]+)\}|([^\s\{\}\[\]]+))\]$} $command \
+            -> limit side braced plain]} {
+        if {[regexp {get_ports} $command]} { error "flat_timing: unparsed false path in $sdc_file: $command" }
+        continue
+    }
+    set names [expr {$braced ne "" ? $braced : $plain}]
+    foreach name [expr {$limit eq "" ? {setup hold} : [string trim [string range $limit 1 end]]}] {
+        foreach port [get_ports $names] {
+            dict lappend excepted [list $name $side] [get_full_name $port]
+        }
+    }
+}
+
+# Tell whether a false path leaves out every path of one check from or to the given ports
+proc excepted {check side ports} {
+    if {![dict exists $::excepted [list $check $side]]} { return 0 }
+    foreach port $ports {
+        if {[get_full_name $port] ni [dict get $::excepted [list $check $side]]} { return 0 }
+    }
+    return 1
+}
+
+# Tell whether every path of one check through the given bank pins ends at, or starts
+# from, ports that a false path leaves out
+proc excepted_through {check pins} {
+    if {[get_property [lindex $pins 0] direction] eq "output"} {
+        set ends [get_fanout -from $pins -endpoints_only]
+        set side to
+    } else {
+        set ends [get_fanin -to $pins -startpoints_only]
+        set side from
+    }
+    set ports [get_ports -quiet [lmap end $ends { get_full_name $end }]]
+    return [expr {[llength $ports] == [llength $ends] && [llength $ports] > 0 && [excepted $check $side $ports]}]
+}
+
 # Time the setup side at SS and the hold side at FF
 set delay [expr {$corner eq "FF" ? "min" : "max"}]
 set check [expr {$delay eq "min" ? "hold" : "setup"}]
@@ -297,6 +341,8 @@ foreach bank $banks {
                 }
             } elseif {[held_constant $pins]} {
                 puts $table [join [list $bank $bus $side $check constant - -] "\t"]
+            } elseif {[excepted_through $check $pins]} {
+                puts $table [join [list $bank $bus $side $check false - -] "\t"]
             } else {
                 error "flat_timing: no $check path through $bank/$bus, whose [llength $pins] pins are not held constant"
             }
@@ -394,6 +440,8 @@ foreach {interface inputs outputs} $interfaces {
                 lappend cells [join [lsort -unique -real $values] ,] {*}[slack_cells $worst]
             } elseif {$held == [llength $ports]} {
                 lappend cells - constant - -
+            } elseif {[excepted $check [expr {$side eq "in" ? "from" : "to"}] $ports]} {
+                lappend cells [join [lsort -unique -real $values] ,] false - -
             } else {
                 error "flat_timing: no $check path $option the $side ports of $interface"
             }
