@@ -113,9 +113,10 @@ proc register_arrival {} {
 # port registers lie earlier by the bank's own skew. Each bank pin gets a
 # buffer beside it, sized to bring the port registers' mean arrival nearest
 # the core registers' mean at the slow corner, and another while they still
-# lie over a few picoseconds early.
+# lie over a few picoseconds early. A grade's settings may aim the port
+# registers off the core registers' mean by bank_clock_offset.
 set delay_sizes {BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
-set target [register_arrival]
+set target [expr {[register_arrival] + ([info exists bank_clock_offset] ? $bank_clock_offset : 0)}]
 set units [$block_db getDbUnitsPerMicron]
 foreach inst [$block_db getInsts] {
     if {[[$inst getMaster] getName] ne $bank_master} continue

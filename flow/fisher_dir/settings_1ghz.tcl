@@ -13,3 +13,10 @@ set setup_margin 20
 # pass-through pins by the grade's own netlist, so they are taken from the
 # release's routed top, which make names.
 set kept_pins_def $::env(RELEASE_TOP_DEF)
+
+# Clock tree
+# The grade bank's port registers spread over 27 ps at SS (18 ps in the
+# release), and aimed at the core registers' mean they arrived up to 30.9 ps
+# after the top's registers across a bank input, over the project's 30 ps
+# bound. Aiming them 10 ps earlier centres the pairs across both directions.
+set bank_clock_offset -10
