@@ -368,3 +368,83 @@ fix and the test or run that covers it.
        configurations there.
      - One ``make signoff`` from an empty build folder, with the release and
        ECO 1 signed off (runs/table.rst).
+
+Speed grade: 1.0 GHz
+--------------------
+
+After release 1.1 the plan added the 1.0 GHz grade (see the implementation
+plan, Speed grade: 1.0 GHz). One reading of it, from the requirements, the
+grade's limits and the released design's constraints, integration notes and
+run records, worked each case from the release's figures with 250 ps taken
+off; nothing was run for it. Each case carries its fix and the test or run
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 7 30 25
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - G1
+     - The release times the scan ports in ``func`` at 500 ps against the
+       core clock. At 1.0 ns ``scan_en`` into the APB registers under the
+       ``clk`` to ``pclk`` bound, into a bank and the chain outputs would
+       miss by 27 to 149 ps.
+     - high
+     - ``scan_en`` is held at 0 in ``func`` at both levels, in the flow and
+       at sign-off; ``scan_out`` keeps only its hold check there, and the
+       scan ports are timed in ``shift`` on the 10 ns clock, the bank's at
+       the top's 4,000 ps plus 300 ps of wire (``constraints/1ghz``);
+       ``scan_in`` keeps its functional budget too. The release's SDC files
+       are unchanged.
+     - The grade's sign-off of both levels in both modes and its flat timing
+       in ``shift`` (signoff-9); the scan shift check on the grade's routed
+       netlists (``make signoff-1ghz``). The release's worst path is
+       ``scan_en`` into the APB registers, +100.9 ps at the 1,250 ps bound,
+       which would miss by 149 ps at 1,000 ps (grade-signoff-1).
+   * - G2
+     - 650 ps of external delay leave 310 ps on the slice's side of a west or
+       east pin. The release used 394 ps on ``pt_w2e_out`` and 316 ps on
+       ``pt_e2w_in``, about 110 ps more on the east than on the west, and
+       the east inputs held only 22 ps at FF.
+     - high
+     - The cause was found first: the east exit paths drive long wires from
+       RVT inverters placed along the strip, and the east inputs carry one
+       hold buffer more per bit, both from a strip of edge cells that placed
+       81% full on the east against 68% on the west; the clock is within
+       a few picoseconds of the mean on both edges
+       (``runs/grade-1ghz-layout-1.rst``). The grade's repair puts the exit
+       flops on LVT, and no clock offset at the edge flops was needed.
+     - Port slack of every ``pt_*`` bit at SS and FF in the grade's flat
+       timing (signoff-9), with the worst path of each edge, and the cause of
+       the release's difference (runs/grade-1ghz-layout-1.rst).
+   * - G3
+     - The paths into the way SRAMs had no budget. ``stage2_entry[52]`` into
+       way 0 would miss by about 154 ps at 1.0 ns, and ECO 1 lengthens the
+       write enable and address select, while the SRAMs' early clock helps
+       stage 1 and costs these paths as much.
+     - high
+     - The SRAM input paths are timed and repaired beside stage 1 with the
+       bank's 30 ps setup margin; the SRAMs stay clocked from a copy of the
+       nearest ungated leaf buffer, about 70 ps before the registers, which
+       leaves both sides of each SRAM with slack.
+     - The grade bank's worst paths at SS: into a way SRAM +119.4 ps, out of
+       one +37.1 ps, into and out of the LRU SRAM +343.0 and +119.2 ps
+       (grade-signoff-1; the same bank in signoff-9).
+   * - G4
+     - Drop-in kept only ports, pins, pin order and outline. Moving the bumps
+       changes the package, and every port budget counts from the mean clock
+       arrival (359.0 ps at SS and 212.8 ps at FF in the release), which
+       faster cells move.
+     - medium
+     - The bumps and their M9 feed points stay; the grid is the release's.
+       The integration notes give the grade's mean clock arrival at each
+       corner beside the release's; the tree is not padded to match it.
+     - ``make grade-check-bumps`` (die, M9 straps and bumps of both rails, 5
+       of 5 items) in ``make signoff-1ghz``, and ``make check-bumps-cases``
+       in CI, which fails on a bump column moved by 40 um; the grade's
+       integration tables with its clock arrival beside the release's
+       (signoff-9).

@@ -463,3 +463,102 @@ ECO bank's views are compared with the release's at each corner
 (``scripts/compare_views.py``: port arcs within 2 ps or 1%, clock insertion
 within 1 ps), and flat timing runs again over every bank port in all four
 placements.
+
+Speed grade: 1.0 GHz
+~~~~~~~~~~~~~~~~~~~~
+
+The 1.0 GHz grade is release 1.1's function (the ECO 1 copy of the sources in
+``build/eco1/src``) built again from synthesis with the core clock at 1.0 ns,
+as a part that drops into the same place. Ports, pins, pin layers and order,
+both outlines, the four bank placements and the supply bumps with their M9
+feed points are those of release 1.0.1; the 800 MHz release and ECO 1 stay as
+they are. The grade builds in ``build/1ghz`` with ``make grade-TARGET`` (for
+example ``make grade-place-dir_bank``), from its own constraints in
+``constraints/1ghz`` and the settings ``flow/dir_bank/settings_1ghz.tcl`` and
+``flow/fisher_dir/settings_1ghz.tcl``, which the layout reads after the
+release's. ``make signoff-1ghz`` signs it off alone, and ``make signoff`` runs
+it after ECO 1.
+
+.. list-table:: Budgets of the grade
+   :header-rows: 1
+
+   * - Item
+     - Release
+     - Grade
+   * - core period in ``func``
+     - 1,250 ps
+     - 1,000 ps; bank stages 1,000 ps each, its loop 2,000 ps
+   * - ``pclk`` and scan shift
+     - 10 ns
+     - 10 ns
+   * - bound between ``clk`` and ``pclk``, core reset
+     - 1,250 ps
+     - 1,000 ps (one core period)
+   * - mesh ports
+     - south 500 ps, west and east 650 ps, APB 4 ns
+     - the same
+   * - bank inputs, after the mean clock arrival
+     - arrive by 700 ps
+     - arrive by 600 ps
+   * - bank outputs, after the mean clock arrival
+     - leave by 400 ps (output delay 850 ps)
+     - leave by 350 ps (output delay 650 ps)
+   * - scan ports in ``func``
+     - 500 ps against ``clk``, ``scan_en`` free in the flow
+     - ``scan_en`` held at 0; ``scan_in`` at 500 ps (600 ps at the bank);
+       ``scan_out`` keeps only its hold check
+   * - scan ports in ``shift``
+     - top 4,000 ps; bank 700 and 850 ps
+     - top 4,000 ps; bank 4,300 ps both ways
+   * - IR drop
+     - bank 0.5%, top 2.0%
+     - bank 0.6%, top 1.9%
+   * - macro planning power
+     - 5.0, 3.0 and 4.0 mW; sensor 1.5 mW
+     - 6.25, 3.75 and 5.0 mW; sensor 1.5 mW
+   * - SLVT
+     - at most 25% of each level's cells
+     - the same
+   * - setup repair margin
+     - none
+     - 30 ps in the bank, 20 ps at the top
+   * - bank port registers' clock at the top
+     - aimed at the mean arrival at the core registers
+     - aimed 10 ps before that mean
+
+The bank port budgets split each 1,000 ps stage between the top's wire and
+the bank's own logic. A bank input goes straight to a register and an output
+comes straight from one, so the bank needs about 200 ps on its side (its port
+buffer, the wire to the register, setup or clock-to-output, the 40 ps
+uncertainty and the derate; 193 ps in and 190 ps out in the grade's bank
+sign-off grade-signoff-1): inputs arriving by 600 ps leave it 360 ps, and
+outputs leaving by 350 ps leave it 310 ps. The top keeps 600 ps for a path
+into a bank and 650 ps for a path out of one, 100 and 200 ps less than at
+1.25 ns, which the flat timing over all four placements checks.
+
+The scan ports are the one change of constraints beyond the period. At
+1.0 ns, ``scan_en`` into the APB registers under the ``clk`` to ``pclk``
+bound, into the banks and the chain outputs would miss the 500 ps south
+budget. The slice has no at-speed capture, so in the grade ``scan_en`` is
+held at 0 in the functional mode at both levels, in the flow as well as at
+sign-off, and it settles long before a capture edge on the 10 ns shift clock.
+``scan_in`` keeps its functional budget, which it meets with room.
+``scan_out`` keeps its functional budget for hold only: the RTL drives it
+low, so no functional value leaves through it, and its setup is timed in
+shift. There the bank's scan ports get the top's 4,000 ps plus 300 ps for
+the top's wire between a south pin and a bank pin. The shift paths into the
+SI pins stay timed in ``func`` as well, because the scan flops' checks on SI
+do not depend on SE, so they get hold repair with ``scan_en`` held.
+
+Synthesis maps against the 1.0 ns clock with LVT, RVT and SLVT cells, as the
+release does against 1.25 ns; the syndrome then comes out as XOR trees and
+the estimate before layout misses by 39 ps on the bank. Placement, the clock
+tree and routing are the release's; setup repair aims for 30 ps in the bank
+and 20 ps at the top, since stage 1 met 1.0 ns by only 14 ps after routing
+with the release's repair, which stops at zero. The grade's bank port
+registers spread over 27 ps at SS (18 ps in the release), so the top aims
+them 10 ps before its core registers' mean, which keeps every register pair
+across a bank port within the project's 30 ps bound. The west and east pins
+are placed as in the release's routed top, since the pin placer would
+spread them by the grade's own netlist. The attempts and their worst paths
+are in ``runs/grade-1ghz-layout-1.rst`` and ``runs/grade-signoff-1.rst``.
