@@ -473,3 +473,14 @@ named in the first column.
      - 0 markers
      - 7,290 (bank), 50,545 (top with its banks and SRAMs), flow's design area
      - 9,378 (bank), 30,723 (top)
+   * - `grade-signoff-1 <grade-signoff-1.rst>`_
+     - 2026-12-21
+     - e6cafc0
+     - 1.0 GHz grade signed off level by level: ``dir_bank-1ghz`` SIGNOFF PASS (28 passed, recorded); the top's run stopped after its timing, frozen and crossing checks passed; flat timing and the port-register clock check then failed on that top and were mended
+     - +37.1 (bank), +85.9 (top, stopped run)
+     - 0
+     - +9.8 (FF, bank), +10.4 (FF, top, stopped run)
+     - 62 (bank), 3 (top) tracks
+     - 0 markers
+     - 7,291 (bank), flow's design area
+     - 9,493 (bank)
