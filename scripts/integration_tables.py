@@ -248,7 +248,10 @@ def read_interfaces(flat):
                     row["budget_ps"] = [float(value) for value in row["budget_ps"].split(",")]
             except ValueError:
                 raise TableError(f"{path}: unparsed budget '{row['budget_ps']}' of {row['interface']}") from None
-            if (row["slack_ps"] is None) != (not row["budget_ps"]):
+            # A false path leaves a budgeted port without a slack; case analysis leaves it without both
+            if row["false_path"] and not row["budget_ps"]:
+                raise TableError(f"{path}: {row['interface']} {row['check']} is a false path without a budget")
+            if not row["false_path"] and (row["slack_ps"] is None) != (not row["budget_ps"]):
                 raise TableError(f"{path}: {row['interface']} {row['check']} has a slack without a budget"
                                  f" or the reverse")
             found[(mode, corner, row["interface"], row["direction"], row["check"])] = row
