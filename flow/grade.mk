@@ -25,7 +25,8 @@ grade-%: $(ECO1)/source.done $(TOP)/final.def FORCE
 
 # Whole sign-off runs of the grade, bank first
 # GRADE_SIGNOFF_FLAGS gives the grade's runs flags of their own, such as
-# --record for a grade's first figures.
+# --record for a grade's first figures. The sign-off command refuses
+# --record beside --release, so figures are recorded in a run of their own.
 GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 grade-signoff-dir_bank: $(ECO1)/source.done $(TOP)/final.def
 	@$(MAKE) --no-print-directory $(GRADE_VARIABLES) views-dir_bank final-dir_bank
