@@ -92,6 +92,30 @@ fisher_dir,setup_slack_ns,0.100922
 fisher_dir,synth_cells,18649
 fisher_dir,timed_endpoints,37288
 fisher_dir,wire_length_um,489164
+fisher_dir-1ghz,bench_acks_per_kcycle,1000
+fisher_dir-1ghz,bench_apb_back_to_back_transfers,153
+fisher_dir-1ghz,bench_apb_max_wait_states,23
+fisher_dir-1ghz,bench_completion_wait_cycles,8
+fisher_dir-1ghz,bench_fill_egress_stall_cycles,3846
+fisher_dir-1ghz,bench_fill_peak_egress_messages,129
+fisher_dir-1ghz,bench_fill_peak_request_queue,128
+fisher_dir-1ghz,bench_fill_peak_transactions,32
+fisher_dir-1ghz,bench_max_latency_cycles,9
+fisher_dir-1ghz,bench_passthrough_cycles,2
+fisher_dir-1ghz,bench_requests_per_kcycle,1000
+fisher_dir-1ghz,cell_area_um2,4872.56
+fisher_dir-1ghz,core_area_um2,64399.6
+fisher_dir-1ghz,die_area_um2,64399.6
+fisher_dir-1ghz,excepted_endpoints,356
+fisher_dir-1ghz,exceptions,19
+fisher_dir-1ghz,hold_slack_ns,0.009278
+fisher_dir-1ghz,max_delays_ns,11
+fisher_dir-1ghz,period_ns,1
+fisher_dir-1ghz,power_mw,355.737
+fisher_dir-1ghz,setup_slack_ns,0.087812
+fisher_dir-1ghz,synth_cells,18483
+fisher_dir-1ghz,timed_endpoints,30314
+fisher_dir-1ghz,wire_length_um,455716
 fisher_dir-eco1,bench_acks_per_kcycle,1000
 fisher_dir-eco1,bench_apb_back_to_back_transfers,153
 fisher_dir-eco1,bench_apb_max_wait_states,23
