@@ -401,8 +401,8 @@ that covers it.
        ``scan_in`` keeps its functional budget too. The release's SDC files
        are unchanged.
      - The grade's sign-off of both levels in both modes and its flat timing
-       in ``shift`` (signoff-9); the scan shift check on the grade's routed
-       netlists (``make signoff-1ghz``). The release's worst path is
+       in ``shift`` (grade-signoff-1, grade-signoff-2); the scan shift check
+       on the grade's routed netlists (``make signoff-1ghz``, grade-signoff-2). The release's worst path is
        ``scan_en`` into the APB registers, +100.9 ps at the 1,250 ps bound,
        which would miss by 149 ps at 1,000 ps (grade-signoff-1).
    * - G2
@@ -419,8 +419,9 @@ that covers it.
        (``runs/grade-1ghz-layout-1.rst``). The grade's repair puts the exit
        flops on LVT, and no clock offset at the edge flops was needed.
      - Port slack of every ``pt_*`` bit at SS and FF in the grade's flat
-       timing (signoff-9), with the worst path of each edge, and the cause of
-       the release's difference (runs/grade-1ghz-layout-1.rst).
+       timing, with the worst bit of each group and edge (grade-signoff-2),
+       and the cause of the release's difference
+       (runs/grade-1ghz-layout-1.rst).
    * - G3
      - The paths into the way SRAMs had no budget. ``stage2_entry[52]`` into
        way 0 would miss by about 154 ps at 1.0 ns, and ECO 1 lengthens the
@@ -433,7 +434,7 @@ that covers it.
        leaves both sides of each SRAM with slack.
      - The grade bank's worst paths at SS: into a way SRAM +119.4 ps, out of
        one +37.1 ps, into and out of the LRU SRAM +343.0 and +119.2 ps
-       (grade-signoff-1; the same bank in signoff-9).
+       (grade-signoff-1).
    * - G4
      - Drop-in kept only ports, pins, pin order and outline. Moving the bumps
        changes the package, and every port budget counts from the mean clock
@@ -447,4 +448,4 @@ that covers it.
        of 5 items) in ``make signoff-1ghz``, and ``make check-bumps-cases``
        in CI, which fails on a bump column moved by 40 um; the grade's
        integration tables with its clock arrival beside the release's
-       (signoff-9).
+       (grade-signoff-2, release signoff-9).

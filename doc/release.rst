@@ -53,6 +53,77 @@ release 1.0).
        as a release run; every own script passed; 30 of 30 mutants caught
        at the top and 29 of 30 at the bank; nothing pending
 
+Release 1.2 (not signed off yet)
+--------------------------------
+
+Release 1.2 is to add the 1.0 GHz grade: release 1.1's function (release
+1.0.1 with ECO 1, from the copy of the sources that ECO 1 builds)
+implemented again from synthesis with the core clock at 1.0 ns, as a drop-in
+part for the chip's faster bin, with the ports, pins, pin layers and order,
+outlines, bank placements and supply bumps of release 1.0.1. It is not
+released: the grade's top fails one gate-level run of the sign-off command
+(``tb/pending``), so the one ``make signoff SIGNOFF_FLAGS=--release`` that
+would release it has not run. Release 1.0.1 and ECO 1 are unchanged, and
+``make signoff`` on commit a711857 rebuilt them to signoff-8's DEFs with
+every sign-off run a release run (runs/signoff-9.rst).
+
+What changes:
+
+- The grade's constraints are in ``constraints/1ghz``: the release's SDC
+  files with the core period at 1,000 ps, the bounds and bank port budgets
+  that derive from it, ``scan_en`` held at 0 in the functional mode at both
+  levels and ``scan_out``'s setup left to shift. The release's SDC files are
+  unchanged.
+- The layout scripts read a grade's constraints and its settings
+  (``flow/dir_bank/settings_1ghz.tcl``, ``flow/fisher_dir/settings_1ghz.tcl``)
+  when make sets ``GRADE``; without it they run as before and rebuild the
+  release's DEFs byte for byte. The grade's settings add a setup repair
+  margin (30 ps in the bank, 20 ps at the top), keep the release's west and
+  east pins, and aim the banks' port registers 10 ps before the top's mean.
+- ``make grade-TARGET`` runs a layout target for the grade in
+  ``build/1ghz``, ``make signoff-1ghz`` signs it off with its own checks,
+  ``make signoff`` runs it after ECO 1, and ``make handoff`` writes its
+  views beside the others.
+- ``scripts/check_bumps.py`` compares a top's bumps and M9 feed points with
+  the release's, and ``make check-bumps-cases`` in CI shows it failing on a
+  moved bump column. Flat timing reads the mode's false paths on ports, and
+  the integration notes have a section for the grade.
+
+.. list-table:: The grade beside the release
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.1 (signoff-9)
+     - 1.0 GHz grade
+   * - ``dir_bank`` verdict, setup at SS / hold at FF
+     - PASS, +73.0 / +10.0 ps
+     - PASS, +37.1 / +9.8 ps (grade-signoff-1)
+   * - ``fisher_dir`` verdict, setup at SS / hold at FF
+     - PASS, +100.9 / +9.6 ps
+     - FAIL on ``gatesim`` alone, +87.8 / +9.3 ps (grade-signoff-2)
+   * - flat, setup at SS / hold at FF
+     - +87.0 / +9.7 ps
+     - +52.3 / +9.3 ps
+   * - mean clock arrival at the top's registers, SS / FF
+     - 359.0 / 212.8 ps
+     - 333.9 / 193.7 ps
+   * - power at SS, bank / top with its banks
+     - 64.2 / 286.1 mW (800 MHz)
+     - 80.0 / 355.7 mW (1.0 GHz)
+   * - static drop, bank / top
+     - 0.38% / 1.03%
+     - 0.51% / 1.28%
+   * - SLVT share, bank / top
+     - 0.4% / 5.0%
+     - 8.0% / 8.5%
+
+Not run or resting on estimates: the SRAM and sensor views are typical or
+scaled estimates, so every path through an SRAM, the power and the drop are
+estimates at both clocks, and the grade's macro planning powers are the
+release's scaled by 1.25. The top's equivalence with its RTL is the sign-off
+command's ``rtl`` check alone; the project's own equivalence check runs on
+the grade's bank. No layout is made at six or seven ways at 1.0 GHz.
+
 Release 1.1.3
 -------------
 

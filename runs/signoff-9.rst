@@ -14,9 +14,9 @@ the same run, but the sign-off command refuses ``--record`` beside
    signoff: make --no-print-directory signoff-1ghz SIGNOFF_RUN=signoff-9
    SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
-The run was stopped there, with the grade's steps still to come; the grade's
-figures were then recorded in a run of their own (runs/grade-signoff-2.rst),
-and signoff-10 ran the whole release again.
+The run was stopped there, with the grade's steps still to come, and the
+grade's figures were then recorded in a run of their own
+(runs/grade-signoff-2.rst).
 
 Release 1.0.1 and ECO 1 passed every step, each sign-off run a release run:
 

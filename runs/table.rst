@@ -484,3 +484,25 @@ named in the first column.
      - 0 markers
      - 7,291 (bank), flow's design area
      - 9,493 (bank)
+   * - `signoff-9 <signoff-9.rst>`_
+     - 2026-12-21
+     - a711857
+     - release 1.0.1 and ECO 1 from an empty build folder, every sign-off run a release run at twelve jobs; PASS at ``dir_bank``, ``fisher_dir``, ``dir_bank-eco1`` and ``fisher_dir-eco1``; every own check of both passed; final DEFs byte for byte signoff-8's; stopped at the grade's first sign-off, which the command refused (``--record`` beside ``--release``)
+     - +100.9 (top), +73.0 (bank), +87.0 (flat), the same for ECO 1
+     - 0
+     - +9.6 (FF, top), +10.0 (FF, bank), +9.7 (FF, flat)
+     - 2 gcells (top)
+     - 0 markers
+     - 5,900 (top), 7,218 / 7,220 (bank, release / ECO 1)
+     - 32,470 (top), 9,080 / 9,084 (bank, release / ECO 1)
+   * - `grade-signoff-2 <grade-signoff-2.rst>`_
+     - 2026-12-21
+     - a711857
+     - 1.0 GHz grade's top with the grade bank of grade-signoff-1, recorded: SIGNOFF FAIL on ``gatesim`` (final/test=recall) alone, 29 passed; flat timing, targets, bumps, floorplans, four-state, scan, equivalence (bank), views and integration tables passed
+     - +87.8 (top), +52.3 (flat)
+     - 0
+     - +9.3 (FF, top), +9.3 (FF, flat)
+     - 1 track (top)
+     - 0 markers
+     - 50,584 (top with its banks and SRAMs), flow's design area
+     - 30,114 (top)
