@@ -62,6 +62,8 @@ implemented again from synthesis with the core clock at 1.0 ns, as a drop-in
 part for the chip's faster bin, with the ports, pins, pin layers and order,
 outlines, bank placements and supply bumps of release 1.0.1. It is not
 released: the grade's top fails one gate-level run of the sign-off command
+on a limit of the testbench's reference model, which the released RTL also
+reaches on other seeds and which only the locked testbench can lift
 (``tb/pending``), so the one ``make signoff SIGNOFF_FLAGS=--release`` that
 would release it has not run. Release 1.0.1 and ECO 1 are unchanged, and
 ``make signoff`` on commit a711857 rebuilt them to signoff-8's DEFs with

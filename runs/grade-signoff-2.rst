@@ -35,26 +35,42 @@ The failing run
 ---------------
 
 The slice testbench's recall run fails on the routed top's netlist from all
-four starts, while it passes on the grade's synthesized top, on the RTL, on
-the grade bank's routed netlist inside the RTL top (grade-signoff-1) and on
-the release's routed top (signoff-9). The sign-off command proves the routed
-top equal to the synthesized one (``equiv``, a full proof with ``scan_en``
-at 0) and to the RTL (``rtl``, all but six compare points of
-``u_egress.sent_count`` proved, those on 20,000 random cycles). The
-reference model keeps up to 256 possible states of a set while it cannot
-tell which of several allowed choices the slice made, and in the routed run
-bank 3's set 33 reached 360 during the phase that misses full sets at full
-rate; the run goes on and ends 72 ns earlier than on the synthesized
-netlist (4,591 against 4,663 ns), with 650 requests against 655.
+four starts, while it passes on the grade's synthesized top, on the RTL and
+on the release's routed top as the sign-off command runs them. The command
+proves the routed top equal to the synthesized one (``equiv``, a full proof
+with ``scan_en`` at 0), so the two netlists were looked at side by side with
+the testbench's ``+verbose`` trace: the first difference is in the
+stimulus, not in the slice. From the first request on, the two runs draw
+other random lines (``00000961088`` against ``00000961082`` for core 0's
+first GetS to set 33), because the lines that a run draws depend on the
+simulation build as well as on ``+seed``.
 
-So the two simulations take different but, as far as the run checks them,
-allowed paths from the same stimulus. The gate-level runs start their
-registers at random values, or all at one, and the routed netlist holds
-most registers inverted (ASAP7's scan flops have only QN), so "all ones"
-is not the same start on the two netlists; the difference may come from
-state that reset does not set. Whether the slice's choice then depends on
-such state, or the simulation of the routed netlist differs, is not yet
-found. The item stands in ``tb/pending``.
+The reference model keeps up to 256 possible states of a set while it
+cannot tell which of several allowed choices the slice made, and the
+recall run's phase that misses full sets at full rate can exceed that on
+some line choices. Runs of the same builds with other values of ``+seed``
+show it on every design:
+
+.. list-table:: test=recall, the model's state limit, by build and seed (1 to 20 for the RTL, 1 to 16 for the netlists)
+   :header-rows: 1
+
+   * - Build
+     - Seeds over the limit
+   * - release 1.0.1, RTL (signoff-9's bench build)
+     - 10 (bank 0 set 33, 320 states), 19 (bank 3 set 33, 500)
+   * - grade, RTL (grade-signoff-2's bench build)
+     - 10, 19, as the release
+   * - grade, synthesized top at gate level
+     - 2 (bank 2 set 33, 360)
+   * - grade, routed top at gate level
+     - the default, 1, 7, 11, 13, 16
+
+So the failure is the testbench's, and the routed grade top draws one of
+the stimuli that exceed its limit. The limit and the phase are in the
+locked testbench (``tb/ref_model_pkg.sv``, ``max_hypotheses``), which this
+job may not change, and changing the layout until the draw passes would only
+hide it. The item stands in ``tb/pending``; the fix is a larger limit, or a
+recall phase that keeps the model's choices within it, in the testbench.
 
 Worst paths
 -----------
@@ -157,10 +173,9 @@ offset.
 What would be tried next
 ------------------------
 
-- The gate-level recall run: compare the routed and the synthesized top's
-  simulations cycle by cycle from one start, find the first output that
-  differs and the registers behind it, and tell a dependence on state that
-  reset does not set from a simulation artefact of the routed netlist.
+- The recall run: raise the reference model's limit of 256 possible states
+  of a set, or bound the phase that misses full sets at full rate, in the
+  testbench, and run it over many seeds on the RTL and both netlists.
 - The pass-through entries spend 127 ps of their 310 ps on hold buffers for
   the 0 ps minimum input delay. Entry flops clocked later, within the
   project's 30 ps bound from the mean, would need fewer of them, with the
