@@ -64,10 +64,12 @@ outlines, bank placements and supply bumps of release 1.0.1. It is not
 released: the grade's top fails one gate-level run of the sign-off command
 on a limit of the testbench's reference model, which the released RTL also
 reaches on other seeds and which only the locked testbench can lift
-(``tb/pending``), so the one ``make signoff SIGNOFF_FLAGS=--release`` that
-would release it has not run. Release 1.0.1 and ECO 1 are unchanged, and
-``make signoff`` on commit a711857 rebuilt them to signoff-8's DEFs with
-every sign-off run a release run (runs/signoff-9.rst).
+(``tb/pending``). ``make signoff`` on commit 52e4568 (runs/signoff-10.rst)
+rebuilt release 1.0.1, ECO 1 and the grade from an empty build folder and
+ended with every step passed: the release's and ECO 1's sign-off runs as
+release runs, with signoff-8's DEFs byte for byte, the grade's bank SIGNOFF
+PASS and its top SIGNOFF OPEN on that item, both as plain runs, since a
+release run admits no pending item.
 
 What changes:
 
@@ -95,14 +97,14 @@ What changes:
    :header-rows: 1
 
    * - Figure
-     - Release 1.0.1 (signoff-9)
-     - 1.0 GHz grade
+     - Release 1.0.1 (signoff-10)
+     - 1.0 GHz grade (signoff-10)
    * - ``dir_bank`` verdict, setup at SS / hold at FF
      - PASS, +73.0 / +10.0 ps
-     - PASS, +37.1 / +9.8 ps (grade-signoff-1)
+     - PASS, +37.1 / +9.8 ps
    * - ``fisher_dir`` verdict, setup at SS / hold at FF
      - PASS, +100.9 / +9.6 ps
-     - FAIL on ``gatesim`` alone, +87.8 / +9.3 ps (grade-signoff-2)
+     - OPEN on ``gatesim`` alone, +87.8 / +9.3 ps
    * - flat, setup at SS / hold at FF
      - +87.0 / +9.7 ps
      - +52.3 / +9.3 ps
