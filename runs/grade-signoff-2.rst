@@ -67,9 +67,9 @@ show it on every design:
 
 So the failure is the testbench's, and the routed grade top draws one of
 the stimuli that exceed its limit. The limit and the phase are in the
-locked testbench (``tb/ref_model_pkg.sv``, ``max_hypotheses``), which this
-job may not change, and changing the layout until the draw passes would only
-hide it. The item stands in ``tb/pending``; the fix is a larger limit, or a
+testbench (``tb/ref_model_pkg.sv``, ``max_hypotheses``), which stays locked
+while the grade is built, and changing the layout until the draw passes
+would only hide it. The item stands in ``tb/pending``; the fix is a larger limit, or a
 recall phase that keeps the model's choices within it, in the testbench.
 
 Worst paths
