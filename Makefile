@@ -18,6 +18,9 @@ MACROS_dir_bank := fakeram_256x64 fakeram7_256x32
 MACROS_fisher_dir := fakeregfile_128x64
 BLACKBOXES_dir_bank :=
 BLACKBOXES_fisher_dir := dir_bank
+# Clocks of each level
+CLOCKS_dir_bank := clk
+CLOCKS_fisher_dir := clk pclk
 # Slow views of hardened blocks and black boxes that a level instantiates
 BLOCK_LIBS_dir_bank :=
 BLOCK_LIBS_fisher_dir ?=
@@ -391,6 +394,8 @@ signoff:
 	run $(MAKE) --no-print-directory signoff-dir_bank; \
 	run $(MAKE) --no-print-directory final-fisher_dir; \
 	run signoff run signoff/fisher_dir.toml --out $(BUILD)/top/signoff-top -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
+	run $(MAKE) --no-print-directory eqcheck-fisher_dir; \
+	run $(MAKE) --no-print-directory eqcheck-fisher_dir-cases; \
 	run $(MAKE) --no-print-directory flat-timing FLAT_TOP=$(BUILD)/top/signoff-top FLAT_BANK=$(BUILD)/flow/signoff-bank; \
 	run $(MAKE) --no-print-directory check-targets FLAT_TOP=$(BUILD)/top/signoff-top FLAT_BANK=$(BUILD)/flow/signoff-bank; \
 	run python3 scripts/check_floorplan.py dir_bank --def $(BANK)/place.def; \

@@ -25,7 +25,8 @@ TOP_FLOW := flow/fisher_dir/settings.tcl $(call grade_settings,fisher_dir) $(FLO
 
 .PHONY: floorplan-fisher_dir place-fisher_dir check-floorplan-fisher_dir test-check-floorplan-fisher_dir \
         early-fisher_dir bank-outline-views sensor-views clock-fisher_dir route-fisher_dir final-fisher_dir \
-        handoff-fisher_dir image-fisher_dir power-sources-fisher_dir queue-abstract
+        handoff-fisher_dir image-fisher_dir power-sources-fisher_dir queue-abstract eqcheck-fisher_dir \
+        eqcheck-fisher_dir-cases eqcheck-fisher_dir-case-run
 
 # Views of the planned bank outline, for runs before the bank is placed
 bank-outline-views:
@@ -118,6 +119,30 @@ $(TOP)/final.gds: $(TOP)/final.def scripts/merge_gds.py
 	    --allow-empty 'fakeram.*|fakeregfile.*|thermal_droop_sensor' --out $@ > $(TOP)/final_gds.log \
 	    || { cat $(TOP)/final_gds.log; exit 1; }
 	@tail -3 $(TOP)/final_gds.log
+
+# Equivalence of the routed top with its RTL, scan outputs taken off and
+# scan_en held at 0, the bank and the sensor compared at their pins
+$(TOP)/final_noscan.v: $(TOP)/final.def flow/fisher_dir/noscan.tcl
+	$(call run_pnr,fisher_dir,noscan)
+
+eqcheck-fisher_dir: $(TOP)/final_noscan.v
+	$(call run_eqcheck,fisher_dir,final)
+
+# Its bad case: the same netlist with two inputs of one bank copy swapped
+# must be found not equivalent, with the checker's own verdict, so that a
+# crash or no answer fails the case too.
+EQCHECK_CASE := $(TOP)/eqcheck_case
+eqcheck-fisher_dir-cases: $(TOP)/final_noscan.v scripts/netlist_swap_pins.py
+	python3 scripts/netlist_swap_pins.py --netlist $(TOP)/final_noscan.v --instance u_bank0 --pins op_valid inj_arm \
+	    --out $(TOP)/case_noscan.v
+	@if $(MAKE) --no-print-directory eqcheck-fisher_dir-case-run > $(TOP)/eqcheck_case.log 2>&1; then \
+	    echo "eqcheck-fisher_dir-cases: the swapped netlist passed"; exit 1; fi
+	@grep -q 'Verdict: NOT-EQUIVALENT (exit 1)' $(EQCHECK_CASE)/eqcheck.log \
+	    || { echo "eqcheck-fisher_dir-cases: no verdict of not equivalent"; tail -5 $(TOP)/eqcheck_case.log; exit 1; }
+	@echo "eqcheck-fisher_dir-cases: swapped bank inputs found not equivalent"
+
+eqcheck-fisher_dir-case-run:
+	$(call run_eqcheck,fisher_dir,case,eqcheck_case)
 
 # Picture of the top for the documents
 image-fisher_dir: $(TOP)/final.gds
