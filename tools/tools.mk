@@ -57,31 +57,6 @@ tool_versions:
 
 .PHONY: tool_versions
 
-EQCHECK_JOB := tools/eqcheck_job.yaml
-
-# Prove a layout netlist equal to the RTL: $(call run_eqcheck,BLOCK,STAGE)
-# The reference leaves out the scan outputs, and scan_en is held at 0.
-# The checker refuses paths through links and inputs in its working folder,
-# so it runs in the real folder with its inputs one level below.
-define run_eqcheck
-	@echo "eqcheck: $(1) $(2) against the RTL"
-	@rm -rf $(BUILD)/$(1)/eqcheck
-	@mkdir -p $(BUILD)/$(1)/eqcheck/ref $(BUILD)/$(1)/eqcheck/net
-	@$(SYNTH) ref --top $(1) $(addprefix --lib ,$(call kit_libs,$(1))) --remove-port scan_out \
-	    -o $(BUILD)/$(1)/eqcheck/ref/ref.v --findings $(BUILD)/$(1)/eqcheck/ref/findings.txt \
-	    $(call design_files,$(1)) > $(BUILD)/$(1)/eqcheck/ref.log 2>&1 \
-	    || { tail -5 $(BUILD)/$(1)/eqcheck/ref.log; exit 1; }
-	@cp $(BUILD)/$(1)/$(2)_noscan.v $(BUILD)/$(1)/eqcheck/net/net.v
-	@cp -r $(BUILD)/$(1)/synth_stages $(BUILD)/$(1)/eqcheck/stages
-	@sed -e 's|@TOP@|$(1)|g' \
-	    -e "s|@LIBS@|$(subst $(space),$(comma) ,$(foreach lib,$(call kit_libs,$(1)),'$(lib)'))|" \
-	    -e 's|@IGNORED@|$(patsubst %VT,TAPCELL_ASAP7_75t_%,$(firstword $(VTS)))|' \
-	    $(EQCHECK_JOB) > $(BUILD)/$(1)/eqcheck/job.yaml
-	@cd $$(realpath $(BUILD)/$(1)/eqcheck) && $(EQCHECK) --config job.yaml > eqcheck.log 2>&1 \
-	    || { tail -5 $$(realpath $(BUILD)/$(1)/eqcheck)/eqcheck.log; exit 1; }
-	@grep -o 'Verdict: [A-Z-]* (exit [0-9])' $(BUILD)/$(1)/eqcheck/eqcheck.log
-endef
-
 # Run a layout-tool script outside the stage flow: $(call run_pnr_script,LOG,SCRIPT,VARIABLES)
 define run_pnr_script
 	@mkdir -p $(dir $(1))
@@ -115,3 +90,5 @@ done < $(BUILD)/ways/runs.txt; \
 echo "ways $(1): $$passed passed, $$failed failed"; \
 [ $$failed -eq 0 ] && [ $$passed -gt 0 ]
 endef
+
+include tools/eqcheck.mk
