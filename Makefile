@@ -7,7 +7,8 @@ VTS := LVT RVT SLVT
 .DELETE_ON_ERROR:
 .PHONY: FORCE all model test synth-dir_bank synth-fisher_dir floorplan-dir_bank place-dir_bank clock-dir_bank \
         route-dir_bank final-dir_bank views-dir_bank handoff-dir_bank power-sources-dir_bank image-dir_bank \
-        signoff-dir_bank eqcheck-dir_bank check-floorplan-dir_bank check-floorplan-cases early-dir_bank
+        signoff-dir_bank eqcheck-dir_bank eqcheck-dir_bank-final check-floorplan-dir_bank check-floorplan-cases \
+        early-dir_bank
 
 all: place-dir_bank
 
@@ -212,6 +213,14 @@ signoff-dir_bank: views-dir_bank final-dir_bank
 eqcheck-dir_bank: $(BANK)/place.def
 	$(call run_eqcheck,dir_bank,place)
 
+# Equivalence of the routed bank with its RTL, scan outputs taken off
+$(BANK)/final_noscan.v: $(BANK)/final.def flow/noscan.tcl
+	$(call run_pnr_script,$(BANK)/noscan.log,flow/noscan.tcl,BUILD_DIR=$(BANK))
+	@grep -A1 '^noscan:$$' $(BANK)/noscan.log
+
+eqcheck-dir_bank-final: $(BANK)/final_noscan.v
+	$(call run_eqcheck,dir_bank,final,eqcheck_final)
+
 # Floorplan and scan targets of the placed bank
 check-floorplan-dir_bank: $(BANK)/place.def
 	python3 scripts/check_floorplan.py dir_bank --def $(BANK)/place.def
@@ -392,6 +401,7 @@ signoff:
 	@failed=""; \
 	run() { echo "signoff: $$*"; "$$@" || failed="$$failed\n  $$*"; }; \
 	run $(MAKE) --no-print-directory signoff-dir_bank; \
+	run $(MAKE) --no-print-directory eqcheck-dir_bank-final; \
 	run $(MAKE) --no-print-directory final-fisher_dir; \
 	run signoff run signoff/fisher_dir.toml --out $(BUILD)/top/signoff-top -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
 	run $(MAKE) --no-print-directory eqcheck-fisher_dir; \

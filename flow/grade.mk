@@ -45,11 +45,12 @@ grade-check-targets:
 	python3 scripts/check_targets.py --top $(GRADE_SIGNOFF_TOP) --bank $(GRADE_SIGNOFF_BANK) --flat $(GRADE_FLAT) \
 	    --config signoff/fisher_dir_1ghz.toml --limits signoff/fisher_dir_1ghz.limits.toml
 
-# Equivalence with the ECO 1 sources, scan taken off: the placed grade bank,
-# and the routed grade top with the bank and the sensor as boxes, with its
-# bad case
+# Equivalence with the ECO 1 sources, scan taken off: the placed and the
+# routed grade bank, and the routed grade top with the bank and the sensor
+# as boxes, with its bad case
 grade-eqcheck: $(ECO1)/source.done $(TOP)/final.def
-	@$(MAKE) --no-print-directory $(GRADE_VARIABLES) eqcheck-dir_bank eqcheck-fisher_dir eqcheck-fisher_dir-cases
+	@$(MAKE) --no-print-directory $(GRADE_VARIABLES) eqcheck-dir_bank eqcheck-dir_bank-final eqcheck-fisher_dir \
+	    eqcheck-fisher_dir-cases
 
 # The grade from synthesis to sign-off, then the own checks and hand-off views
 # Every step runs even when one before it fails, and the target fails at the

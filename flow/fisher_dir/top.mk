@@ -122,8 +122,9 @@ $(TOP)/final.gds: $(TOP)/final.def scripts/merge_gds.py
 
 # Equivalence of the routed top with its RTL, scan outputs taken off and
 # scan_en held at 0, the bank and the sensor compared at their pins
-$(TOP)/final_noscan.v: $(TOP)/final.def flow/fisher_dir/noscan.tcl
-	$(call run_pnr,fisher_dir,noscan)
+$(TOP)/final_noscan.v: $(TOP)/final.def flow/noscan.tcl
+	$(call run_pnr_script,$(TOP)/noscan.log,flow/noscan.tcl,BUILD_DIR=$(TOP))
+	@grep -A1 '^noscan:$$' $(TOP)/noscan.log
 
 eqcheck-fisher_dir: $(TOP)/final_noscan.v
 	$(call run_eqcheck,fisher_dir,final)

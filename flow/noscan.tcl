@@ -1,4 +1,4 @@
-# Netlist of the routed top without its scan outputs, for the equivalence check
+# Netlist of a routed level without its scan outputs, for the equivalence check
 # The reference of the check leaves the scan outputs out, since scan_en is
 # held at 0 there. The database is read and not written back.
 
@@ -11,6 +11,6 @@ foreach bterm [[ord::get_db_block] getBTerms] {
         incr removed
     }
 }
-if {$removed == 0} { error "noscan: the routed top has no scan outputs" }
+if {$removed == 0} { error "noscan: $build_dir/final.odb has no scan outputs" }
 write_verilog $build_dir/final_noscan.v
 puts "noscan:\n$removed scan outputs taken off final_noscan.v"
