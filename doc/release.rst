@@ -64,12 +64,16 @@ outlines, bank placements and supply bumps of release 1.0.1. It is not
 released: the grade's top fails one gate-level run of the sign-off command
 on a limit of the testbench's reference model, which the released RTL also
 reaches on other seeds and which only the locked testbench can lift
-(``tb/pending``). ``make signoff`` on commit 52e4568 (runs/signoff-10.rst)
+(``tb/pending``). ``make signoff`` on commit eedca6c (runs/signoff-11.rst)
 rebuilt release 1.0.1, ECO 1 and the grade from an empty build folder and
 ended with every step passed: the release's and ECO 1's sign-off runs as
 release runs, with signoff-8's DEFs byte for byte, the grade's bank SIGNOFF
 PASS and its top SIGNOFF OPEN on that item, both as plain runs, since a
-release run admits no pending item.
+release run admits no pending item. The same run on commit 52e4568
+(runs/signoff-10.rst) gave the same DEFs and verdicts without the routed
+levels' equivalence checks. With the model's limit raised in a scratch copy
+of the testbench, every gate-level run of the routed grade top passed
+(runs/recall-limit-1.rst).
 
 What changes:
 
@@ -88,6 +92,9 @@ What changes:
   ``build/1ghz``, ``make signoff-1ghz`` signs it off with its own checks,
   ``make signoff`` runs it after ECO 1, and ``make handoff`` writes its
   views beside the others.
+- The project's own equivalence check now also proves the routed bank and
+  the routed top (the bank and the sensor as black boxes) against their
+  RTL, at both grades, with a bad case for the top (runs/top-eqcheck-1.rst).
 - ``scripts/check_bumps.py`` compares a top's bumps and M9 feed points with
   the release's, and ``make check-bumps-cases`` in CI shows it failing on a
   moved bump column. Flat timing reads the mode's false paths on ports, and
@@ -97,8 +104,8 @@ What changes:
    :header-rows: 1
 
    * - Figure
-     - Release 1.0.1 (signoff-10)
-     - 1.0 GHz grade (signoff-10)
+     - Release 1.0.1 (signoff-10, signoff-11)
+     - 1.0 GHz grade (signoff-10, signoff-11)
    * - ``dir_bank`` verdict, setup at SS / hold at FF
      - PASS, +73.0 / +10.0 ps
      - PASS, +37.1 / +9.8 ps
@@ -124,9 +131,11 @@ What changes:
 Not run or resting on estimates: the SRAM and sensor views are typical or
 scaled estimates, so every path through an SRAM, the power and the drop are
 estimates at both clocks, and the grade's macro planning powers are the
-release's scaled by 1.25. The top's equivalence with its RTL is the sign-off
-command's ``rtl`` check alone; the project's own equivalence check runs on
-the grade's bank. No layout is made at six or seven ways at 1.0 GHz.
+release's scaled by 1.25. The project's own equivalence check of the top
+runs with its guard against pulses on clocks and resets off (two clocks),
+and the sign-off command's ``rtl`` check of the grade top rests 6 of its
+compare points on random cycles. No layout is made at six or seven ways at
+1.0 GHz.
 
 Release 1.1.3
 -------------

@@ -517,3 +517,14 @@ named in the first column.
      - 0 markers
      - 5,900 (top), 7,218 (bank); grade 50,584 (top with banks and SRAMs, flow's design area), 7,291 (bank)
      - 32,470 (top), 9,080 (bank); grade 30,114 (top), 9,493 (bank)
+   * - `signoff-11 <signoff-11.rst>`_
+     - 2026-12-22
+     - eedca6c
+     - signoff-10's run with the routed bank's and top's own equivalence checks added, at both grades, every step passed; PASS at the release's and ECO 1's four configurations as release runs; ``dir_bank-1ghz`` PASS and ``fisher_dir-1ghz`` OPEN on its pending ``gatesim`` item, as plain runs; every final DEF byte for byte signoff-10's
+     - +100.9 (top), +73.0 (bank), +87.0 (flat); grade +87.8 (top), +37.1 (bank), +52.3 (flat)
+     - 0
+     - +9.6 / +10.0 / +9.7 (FF); grade +9.3 / +9.8 / +9.3 (FF)
+     - 2 gcells (top); grade 1 track (top)
+     - 0 markers
+     - 5,900 (top), 7,218 (bank); grade 50,584 (top with banks and SRAMs, flow's design area), 7,291 (bank)
+     - 32,470 (top), 9,080 (bank); grade 30,114 (top), 9,493 (bank)
