@@ -357,7 +357,16 @@ package ref_model_pkg;
     int error_prints;
     longint now;
     bit verbose;
-    int max_hypotheses = 256;
+    // States kept for one set
+    // Misses in a full set at full rate race each recall's unblock against later lookups of the
+    // set, an order that the specification leaves free, and a grant does not name its way. The
+    // model therefore keeps every arrangement of the set's lines over its ways that the messages
+    // allow, each with the pseudo-LRU word that it leaves, and a maintenance write and a lookup can
+    // tell any two of them apart. No useful bound follows from the specification, since the
+    // arrangements alone reach WAYS! (40,320 at eight ways). The limit is the largest count seen in
+    // the recall run, 2,232 over 2,000 draws at eight ways (1,800 at seven and 960 at six, run
+    // record model-states-1), with a margin of seven. A set that needs more fails the run.
+    int max_hypotheses = 16384;
     int unblock_bound = 48;
     transaction awaiting_taken [$];
 
@@ -379,10 +388,15 @@ package ref_model_pkg;
     int completions_seen;
     int requests_done;
     int most_hypotheses;
+    int most_bank;
+    int most_set;
     request_t retried [$];
     int outcome_count [string];
 
+    // Take a lower state limit from the command line, to show that the limit fails a run
     function new();
+      int limit;
+      if ($value$plusargs("model_state_limit=%d", limit) && limit < max_hypotheses) max_hypotheses = limit;
       reset();
     endfunction
 
@@ -444,12 +458,60 @@ package ref_model_pkg;
       return total;
     endfunction
 
-    function bit same_set(set_t a, set_t b);
-      if (a.lru != b.lru || a.lru_flips != b.lru_flips) return 1'b0;
+    function string entry_key(entry_t e);
+      return $sformatf("|%h %h %h %h %h %h %h %h %0d", e.tag, e.state, e.busy, e.owner, e.format, e.sharers,
+                       e.uncorrectable, e.single_error, e.txn);
+    endfunction
+
+    function string set_key(set_t value);
+      string key = $sformatf("%h %h", value.lru, value.lru_flips);
+      for (int w = 0; w < WAYS; w++) key = {key, entry_key(value.way[w])};
+      return key;
+    endfunction
+
+    // Clear what a free way keeps of its last line
+    // No lookup, allocation or register shows the tag, owner or holders of a way in state I,
+    // so states that differ only there are one state.
+    function void clear_free(ref entry_t e);
+      if (e.state != STATE_I || e.busy || e.uncorrectable) return;
+      e.tag = '0;
+      e.owner = '0;
+      e.format = 1'b0;
+      e.sharers = '0;
+    endfunction
+
+    // Key of a state with every open unblock applied
+    // A state covers only states of its own key. Corrected-error marks are left out, since
+    // an unblock may clear them.
+    function string open_key(set_t value);
+      string key = $sformatf("%h %h", value.lru, value.lru_flips);
       for (int w = 0; w < WAYS; w++) begin
-        if (a.way[w] != b.way[w]) return 1'b0;
+        entry_t e = value.way[w];
+        if (e.busy && e.txn >= 0 && !e.uncorrectable && txns[e.txn].acks_done()) begin
+          if (txns[e.txn].recall) e.state = STATE_I;
+          e.busy = 1'b0;
+          e.txn = -1;
+        end
+        e.single_error = 1'b0;
+        clear_free(e);
+        key = {key, entry_key(e)};
       end
-      return 1'b1;
+      return key;
+    endfunction
+
+    // Cover a state whose recalled ways were cleared once free
+    // A recall's unblock leaves the line's fields in the way, which the other state no longer holds.
+    function bit covers_cleared(set_t a, set_t b);
+      for (int w = 0; w < WAYS; w++) begin
+        entry_t e = a.way[w];
+        if (b.way[w].state == STATE_I && e.busy && e.txn >= 0 && txns[e.txn].recall) begin
+          b.way[w].tag = e.tag;
+          b.way[w].owner = e.owner;
+          b.way[w].format = e.format;
+          b.way[w].sharers = e.sharers;
+        end
+      end
+      return covers(a, b);
     endfunction
 
     // A state covers another that differs only by unblocks it may still apply
@@ -469,15 +531,34 @@ package ref_model_pkg;
       return 1'b1;
     endfunction
 
-    // Keep a state unless a listed one covers it
-    function void add_hypothesis(ref set_t list [$], input set_t value);
+    // Keep each state unless another kept one covers it, in the order added
+    function void reduce_states(ref set_t list [$]);
+      int groups [string][$];
+      bit dropped [$];
+      set_t kept [$];
       foreach (list[i]) begin
-        if (covers(list[i], value)) return;
+        string key;
+        bit covered = 1'b0;
+        for (int w = 0; w < WAYS; w++) clear_free(list[i].way[w]);
+        key = open_key(list[i]);
+        dropped.push_back(1'b0);
+        if (groups.exists(key)) begin
+          foreach (groups[key][j]) begin
+            if (!dropped[groups[key][j]] && covers_cleared(list[groups[key][j]], list[i])) covered = 1'b1;
+          end
+          if (!covered) begin
+            foreach (groups[key][j]) begin
+              if (!dropped[groups[key][j]] && covers_cleared(list[i], list[groups[key][j]])) dropped[groups[key][j]] = 1'b1;
+            end
+          end
+        end
+        if (covered) dropped[i] = 1'b1;
+        else groups[key].push_back(i);
       end
-      for (int i = list.size() - 1; i >= 0; i--) begin
-        if (covers(value, list[i])) list.delete(i);
+      foreach (list[i]) begin
+        if (!dropped[i]) kept.push_back(list[i]);
       end
-      list.push_back(value);
+      list = kept;
     endfunction
 
     // Software frees one way in every state
@@ -717,6 +798,7 @@ package ref_model_pkg;
       request_t request = pending[bank][0];
       int set_index = line_set(request.line);
       candidate c;
+      bit seen [string];
       apply_due_unblocks(bank, set_index, request.accept_edge);
       foreach (hyps[bank][set_index][h]) begin
         bit [WAYS-1:0] open = open_unblocks(hyps[bank][set_index][h]);
@@ -735,16 +817,17 @@ package ref_model_pkg;
         end
         for (int subset = 0; subset < (1 << open_ways.size()); subset++) begin
           bit [WAYS-1:0] chosen = '0;
-          bit duplicate = 1'b0;
+          string key;
           for (int i = 0; i < open_ways.size(); i++) begin
             if (subset[i]) chosen[open_ways[i]] = 1'b1;
           end
           c = evaluate(hyps[bank][set_index][h], request, chosen);
           c.hypothesis = h;
-          foreach (heads[bank][j]) begin
-            if (same_messages(heads[bank][j], c) && same_set(heads[bank][j].next_set, c.next_set)) duplicate = 1'b1;
+          key = {messages_key(c), set_key(c.next_set)};
+          if (!seen.exists(key)) begin
+            seen[key] = 1'b1;
+            heads[bank].push_back(c);
           end
-          if (!duplicate) heads[bank].push_back(c);
         end
       end
     endfunction
@@ -759,12 +842,13 @@ package ref_model_pkg;
       return total;
     endfunction
 
-    function bit same_messages(candidate a, candidate b);
-      if (a.expected.size() != b.expected.size()) return 1'b0;
-      foreach (a.expected[i]) begin
-        if (a.expected[i] != b.expected[i]) return 1'b0;
+    function string messages_key(candidate c);
+      string key = $sformatf("%0d", c.expected.size());
+      foreach (c.expected[i]) begin
+        key = {key, $sformatf("|%h %h %h %h %h", c.expected[i].kind, c.expected[i].txn_new, c.expected[i].requester,
+                              c.expected[i].line, c.expected[i].mask)};
       end
-      return 1'b1;
+      return key;
     endfunction
 
     function bit accepts(candidate c, message_t m);
@@ -983,15 +1067,20 @@ package ref_model_pkg;
           else value.way[kept[i].written_way].uncorrectable = 1'b1;
           injected_way = kept[i].written_way;
         end
-        add_hypothesis(next, value);
+        next.push_back(value);
       end
+      reduce_states(next);
       if (inject_armed[bank] && c.written_way >= 0) inject_armed[bank] = 1'b0;
       if (next.size() > max_hypotheses) begin
         fail($sformatf("bank %0d set %0d: %0d possible states, more than the model keeps", bank, set_index,
                        next.size()));
         next = next[0:max_hypotheses-1];
       end
-      if (next.size() > most_hypotheses) most_hypotheses = next.size();
+      if (next.size() > most_hypotheses) begin
+        most_hypotheses = next.size();
+        most_bank = bank;
+        most_set = set_index;
+      end
       hyps[bank][set_index] = next;
 
       if (verbose) begin
@@ -1076,8 +1165,9 @@ package ref_model_pkg;
           value.way[w].txn = -1;
           txns[id].unblocked = 1'b1;
         end
-        add_hypothesis(next, value);
+        next.push_back(value);
       end
+      reduce_states(next);
       hyps[bank][set_index] = next;
     endfunction
 
@@ -1118,8 +1208,9 @@ package ref_model_pkg;
               value.way[w].txn = -1;
             end
           end
-          add_hypothesis(next, value);
+          next.push_back(value);
         end
+        reduce_states(next);
         hyps[t.bank][t.set_index] = next;
         t.unblocked = 1'b1;
       end
@@ -1127,6 +1218,8 @@ package ref_model_pkg;
 
     // Report what never finished
     function void check_idle(string where);
+      $display("[%0d] %s: at most %0d possible states of one set (bank %0d set %0d), limit %0d", now, where,
+               most_hypotheses, most_bank, most_set, max_hypotheses);
       for (int b = 0; b < BANKS; b++) begin
         foreach (pending[b][i]) begin
           fail($sformatf("%s: bank %0d request %s core %0d line %011h accepted at %0d got no answer", where, b,
