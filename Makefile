@@ -38,9 +38,10 @@ SDC_fisher_dir ?= $(SDC_DIR)/fisher_dir_func.sdc
 # Checks that make test runs, in order
 TEST_TARGETS := check-floorplan-cases test-check-floorplan-fisher_dir xcheck xcheck-cases scan-check-cases \
     check-targets-cases handoff-check-cases compare-views-cases check-top-kept-cases place-dir_bank eqcheck-dir_bank check-floorplan-dir_bank \
-    early-dir_bank early-synth-fisher_dir bench-ways view-corners-cases merge-gds-cases check-bumps-cases
+    early-dir_bank early-synth-fisher_dir bench-ways model-limit-cases view-corners-cases merge-gds-cases check-bumps-cases
 
 include tools/tools.mk
+include tools/bench.mk
 -include flow/fisher_dir/top.mk
 
 # Read a list from a level's design description
@@ -365,6 +366,20 @@ bench-ways:
 	    failed=""; wait $$six || failed="$$failed 6"; wait $$seven || failed="$$failed 7"; \
 	    if [ -n "$$failed" ]; then echo "bench-ways: runs failed at$$failed ways"; exit 1; fi; \
 	    echo "bench-ways: every run passed at 6 and 7 ways"
+
+# Show that the model's state limit fails a run
+# The slice testbench runs at eight ways in the simulator, outside the sign-off command.
+.PHONY: model-limit-cases
+model-limit-cases:
+	@rm -rf $(BUILD)/model-limit
+	@mkdir -p $(BUILD)/model-limit
+	@test -n "$(FLOW_HOME)" || { echo "model-limit-cases: FLOW_HOME is not set, so the kit's cell models are missing"; exit 1; }
+	@printf '%s\n' $(filter-out rtl/thermal_droop_sensor.sv,$(call design_files,fisher_dir)) \
+	    tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv tb/models/fakeregfile_128x64.sv \
+	    tb/models/sensor_model_pkg.sv tb/models/thermal_droop_sensor_model.sv \
+	    tb/ref_model_pkg.sv tb/fisher_dir_tb.sv > $(BUILD)/model-limit/sources.txt
+	@echo $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(BUILD)/model-limit/libraries.txt
+	@$(call run_model_limit,$(BUILD)/model-limit)
 
 # Flat timing of the top with its four bank copies, from each level's sign-off output
 .PHONY: flat-timing check-targets
