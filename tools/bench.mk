@@ -28,3 +28,20 @@ for name in released lowered; do \
 done; \
 echo "model-limit-cases: the recall run passes at the released limit and fails one below its count"
 endef
+
+# Recall runs over a range of seeds: $(call run_model_states,DIR,WAYS,FIRST,LAST,PERIODS)
+# Each run draws its own lines through the simulator's seed and +seed. A run counts only when
+# it ends in BENCH PASS and prints its state count, and the recipe fails on any other run.
+define run_model_states
+dir=$(1); { sed 's/^/-v /' $$dir/libraries.txt; cat $$dir/sources.txt; } > $$dir/sim.f || exit 1; \
+timeout 300 $(SIM) sim -f $$dir/sim.f --top fisher_dir_tb --top bank_ways -G WAYS=$(2) --timescale 1ns/1ps \
+    --threads 1 --build-threads 4 --cache $$dir/cache +test=latency < /dev/null > $$dir/build.log 2>&1 || \
+    { echo "model-states: the bench does not build at $(2) ways"; tail -n 3 $$dir/build.log; exit 1; }; \
+for period in $(5); do for seed in $$(seq $(3) $(4)); do echo "$$period $$seed"; done; done | \
+    xargs -P $(THREADS) -n 2 sh -c 'log=$$0/recall-$$1-$$2.log; \
+        timeout 300 $(SIM) sim -f $$0/sim.f --top fisher_dir_tb --top bank_ways -G WAYS=$(2) --timescale 1ns/1ps \
+        --threads 1 --cache $$0/cache --seed $$2 +test=recall +seed=$$2 +period_ns=$$1 < /dev/null > $$log 2> $$log.err; \
+        echo "$$1 $$2 $$? $$(tail -n 1 $$log | cut -d" " -f1-2) $$(sed -n "s/.*recall: at most \([0-9]*\) possible states.*/\1/p" $$log)"' \
+    $$dir > $$dir/results.txt || exit 1; \
+python3 scripts/model_states.py --ways $(2) $$dir/results.txt
+endef
