@@ -52,28 +52,241 @@ release 1.0).
        written without dates; SIGNOFF PASS at all four configurations, each
        as a release run; every own script passed; 30 of 30 mutants caught
        at the top and 29 of 30 at the bank; nothing pending
+   * - 1.2 (1.0 GHz grade)
+     - 3777f42
+     - signoff-12
+     - release 1.0.1 and ECO 1 as at release 1.1.3, byte for byte, and the
+       1.0 GHz grade; SIGNOFF PASS at all six configurations, each as a
+       release run; every own script passed; the testbench's reference
+       model changed (its state limit); nothing pending
 
-Release 1.2 (not signed off yet)
---------------------------------
+State of the work
+-----------------
 
-Release 1.2 is to add the 1.0 GHz grade: release 1.1's function (release
-1.0.1 with ECO 1, from the copy of the sources that ECO 1 builds)
-implemented again from synthesis with the core clock at 1.0 ns, as a drop-in
-part for the chip's faster bin, with the ports, pins, pin layers and order,
-outlines, bank placements and supply bumps of release 1.0.1. It is not
-released: the grade's top fails one gate-level run of the sign-off command
-on a limit of the testbench's reference model, which the released RTL also
-reaches on other seeds and which only the locked testbench can lift
-(``tb/pending``). ``make signoff`` on commit eedca6c (runs/signoff-11.rst)
-rebuilt release 1.0.1, ECO 1 and the grade from an empty build folder and
-ended with every step passed: the release's and ECO 1's sign-off runs as
-release runs, with signoff-8's DEFs byte for byte, the grade's bank SIGNOFF
-PASS and its top SIGNOFF OPEN on that item, both as plain runs, since a
-release run admits no pending item. The same run on commit 52e4568
-(runs/signoff-10.rst) gave the same DEFs and verdicts without the routed
-levels' equivalence checks. With the model's limit raised in a scratch copy
-of the testbench, every gate-level run of the routed grade top passed
-(runs/recall-limit-1.rst).
+Release 1.2 (commit 3777f42) is signed off. One ``make signoff
+SIGNOFF_FLAGS=--release`` from an empty ``build/`` (signoff-12) rebuilt
+release 1.0.1, ECO 1 and the 1.0 GHz grade in their own folders and ended
+with every step passed, with SIGNOFF PASS at all six configurations as
+release runs and the final DEFs of signoff-11 byte for byte. The 800 MHz
+layouts are release 1.1.3's, signed off again with the changed testbench.
+The RTL is frozen at commit 7ef6002 (run rtl-freeze) and locked since
+release 1.0.
+
+.. list-table:: Sign-off by grade and level (signoff-12, commit 3777f42)
+   :header-rows: 1
+
+   * - Grade
+     - Level
+     - Verdict
+     - Setup at SS / hold at FF
+   * - 800 MHz, release 1.0.1
+     - ``dir_bank``
+     - SIGNOFF PASS, release run, 28 checks passed
+     - +73.0 ps / +10.0 ps
+   * -
+     - ``fisher_dir``
+     - SIGNOFF PASS, release run, 30 checks passed
+     - +100.9 ps / +9.6 ps
+   * -
+     - both, flat (own script)
+     - passed
+     - +87.0 ps / +9.7 ps
+   * - 800 MHz, ECO 1
+     - ``dir_bank-eco1``
+     - SIGNOFF PASS, release run, 30 checks passed
+     - +73.0 ps / +10.0 ps
+   * -
+     - ``fisher_dir-eco1``
+     - SIGNOFF PASS, release run, 31 checks passed
+     - +100.9 ps / +9.6 ps
+   * -
+     - both, flat (own script)
+     - passed
+     - +87.0 ps / +9.7 ps
+   * - 1.0 GHz
+     - ``dir_bank-1ghz``
+     - SIGNOFF PASS, release run, 29 checks passed
+     - +37.1 ps / +9.8 ps
+   * -
+     - ``fisher_dir-1ghz``
+     - SIGNOFF PASS, release run, 31 checks passed
+     - +87.8 ps / +9.3 ps
+   * -
+     - both, flat, and every own script
+     - passed
+     - +52.3 ps / +9.3 ps
+
+The grade's figures were first measured on grade-signoff-1 (bank) and
+grade-signoff-2 (top and flat), whose final DEFs signoff-10, signoff-11 and
+signoff-12 rebuilt byte for byte. The release's figures were first measured on
+signoff-2 and ECO 1's on eco1-signoff-1.
+
+Layout
+~~~~~~
+
+The top is a cross. A band across the width holds the top logic, the sensor
+and the pass-through bus, a spine between the south banks holds the queue
+SRAMs and the south pins, and a 10.968 um gap between the north banks holds
+the APB slave. No top signal crosses a bank. The picture of the routed top
+in the README is that of signoff-2, with the four bank copies merged, and
+the bank alone is in ``doc/images/dir_bank.png`` (signoff-2). The final DEFs
+of signoff-4, signoff-6, signoff-8, signoff-10, signoff-11 and signoff-12
+are byte for byte those of signoff-2. The grade's routed top and bank are in
+``doc/images/fisher_dir_1ghz.png`` and ``doc/images/dir_bank_1ghz.png``
+(the layouts of grade-signoff-2 and grade-signoff-1).
+
+The cells of release 1.0.1 (signoff-2) against the first estimates of
+20,000 in the bank, 15,000 at the top and 95,000 in the slice are 6,803,
+18,649 and 45,831 after synthesis, and 9,071, 32,467 and 68,751 placed.
+
+Closed
+~~~~~~
+
+- The 1.0 GHz grade's constraints (``constraints/1ghz``), settings and make
+  targets, with the release's SDC files and settings unchanged and its
+  DEFs rebuilt byte for byte. The grade bank is signed off at 1.0 ns with
+  +37.1 ps of setup (grade-signoff-1). The grade top meets 1.0 ns with
+  +87.8 ps and passes every check, with its ``[frozen]``
+  ports, pins, pin order and outline against the release's top, its bumps
+  and M9 feed points equal to the release's (``make grade-check-bumps``),
+  drop 1.28% against 1.9%, 8.5% SLVT at the top and 8.0% in the bank, and
+  30 of 30 mutants caught (grade-signoff-2, and as release runs in
+  signoff-12). Flat timing over all four bank
+  placements at SS and FF in both modes, the target, floorplan, four-state,
+  scan and view checks, and the grade's hand-off views all pass on the grade
+  (grade-signoff-2, signoff-11). So do the project's own equivalence checks
+  of the placed and the routed grade bank and of the routed grade top
+  against the ECO 1 sources (signoff-11). The review findings G1 to G4 are
+  covered in the Design review.
+- The testbench's reference model keeps the states of a set that the
+  port allows, and states that differ only in a free way's old tag, owner
+  and holders once. Its limit of 16,384 states of one set is seven times
+  the largest count measured in the recall run (2,232 over 2,000 draws),
+  and ``make model-limit-cases`` in CI shows that a limit one below a run's
+  count fails that run (model-states-1). The largest count in any run of
+  signoff-12 was 360, in the grade top's gate-level recall run that had
+  failed at the old limit of 256.
+- The RTL of both levels, its specification and the testbench. The twelve
+  testbench runs pass on both levels, with 99.6% of lines and 99.6% of
+  branches covered at the top (98.8% and 98.9% at the bank), and 30 of 30
+  mutants caught at the top and 29 of 30 at the bank (signoff-8). Until
+  release 1.1.2 both levels caught 28 of 30 (signoff-2 to signoff-6). The
+  errors run now flips pseudo-LRU words through a backdoor of the SRAM
+  model and catches three mutants that no port sequence could reach.
+- The bank partition, 122.04 x 91.8 um, and the top, 277.992 x 231.660 um,
+  with static drop 0.38% in the bank and 1.03% at the top against 0.5% and
+  2.0%, routing, DRC and LVS clean, and no signal crossing a bank
+  (signoff-2, the same in signoff-4, signoff-6 and signoff-8).
+- Flat timing of the top with its four bank copies, both levels extracted,
+  and every own check. These are the target check, both floorplan checks
+  (the spine's widest stretch without cells is now 10.314 um,
+  top-floorplan-3), the four-state reset and scan shift checks of both
+  routed netlists, and the hand-off views (``make handoff``).
+- CI's early run of the top passes with the bank's outline views, which the
+  SDC derates by 10% as views without a corner spread.
+- ECO 1 at the bank. The change is a patch of a copy of the RTL, with its
+  tests first (a counting run that fails on release 1.0.1), the scripted
+  ECO stage on the routed bank (20 cells added, 16 removed, none moved, no
+  clock wire changed), equivalence with the patched RTL, the bank's views
+  within 2.66 ps of the release's, and flat timing again in all four
+  placements (bank-eco-1, eco1-signoff-1, signoff-3, signoff-4, signoff-6,
+  signoff-8). The ECO stage stops with its guard's message on eight bad
+  starts, one for each guard but the antenna guard, which the kit's lack of
+  antenna rules leaves unexercised (eco1-stage-cases-3).
+- Equivalence of the routed levels with their RTL, by the project's own
+  check, at both grades. It covers the routed bank, and the routed top with
+  the four bank copies and the sensor as black boxes compared at their pins
+  and ``scan_en`` held at 0. Its bad case, the top's netlist with two inputs
+  of one bank copy swapped, is found not equivalent (``make
+  eqcheck-fisher_dir``, ``eqcheck-fisher_dir-cases``,
+  ``eqcheck-dir_bank-final``, top-eqcheck-1, signoff-11).
+- ECO 1 at the top. The whole top database is kept, by the ``[frozen]``
+  table against the released top (25 of 25 items), with the ECO bank's GDS,
+  views and sign-off report (eco1-frozen-3, signoff-6, signoff-8).
+- Six and seven ways. ``make bench-ways`` runs the twelve testbench runs at
+  both widths from a patched copy of the testbench and its model, and all
+  24 pass (bench-ways-1, and in signoff-4, signoff-6 and signoff-8). No
+  layout or sign-off is made at either width.
+- The timing views of the bank, the ECO bank, the top and the sensor are
+  ordered by corner at every point of every delay table (``make
+  view-corners``, signoff-4, signoff-6 and signoff-8), so no fast view
+  carries slow delays.
+- CI (``make test``) passes, 22 of 22 targets in 9 min 31 s on commit
+  904980e from a fresh clone with an empty home (``.ci/run``), with the
+  function checks of the release and of ECO 1, the six- and seven-way runs
+  and the bad cases of the view-order check, the GDS merge and the bump
+  check.
+
+Open
+~~~~
+
+Nothing is open, and the pending list is empty (signoff-12).
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+None of these is a failure.
+
+- Hold at FF is about 10 ps on scan paths between leaves of the clock tree
+  (+9.6 ps at the top and +10.0 ps at the bank in release 1.0.1).
+- The clock arrival across a bank port is 26.0 ps against the project's own
+  30 ps bound (signoff-2).
+- In the 1.0 GHz grade the pass-through entries spend 127 of their 310 ps
+  on hold buffers, and the bank's stage 1 keeps 37 ps at SS.
+- The grade bank's port registers spread over 27 ps at SS, so the top aims
+  them 10 ps early.
+- The project's own equivalence check of the top runs with its guard
+  against pulses on clocks and resets off, since the top has two clocks.
+- The sign-off command's ``rtl`` check of the grade top rests 6 of its
+  compare points on random cycles.
+- The protocol models run cut down (three cores, the drain proof at one
+  set).
+- The SRAM and sensor views are typical or scaled estimates, so SRAM paths,
+  power and IR drop are estimates.
+- The four-state and scan checks run with zero-delay cells.
+- DRC judges the windows that the command draws, not the whole die.
+- The kit has no antenna rules, so no antenna check is made at any stage.
+- The testbench's pseudo-LRU cases flip a word in all four banks at once
+  while the slice is idle, and none makes a lookup two cycles after one
+  that rewrites a bad word of its set, a case that the specification leaves
+  unstated.
+- The reference model's state limit is measured, not derived. A line draw
+  of the recall run that needs more than 16,384 states of one set would
+  fail the run, and the largest count grew with the draws sampled (720 over
+  the first 100, 2,232 over 2,000). The model still branches on every way
+  that a grant may have taken, since keeping a placement open would need a
+  symbolic pseudo-LRU word (model-states-1).
+- The reset_core run fails its check of STATUS across the end of the
+  banks' sweep with the core clock at 1.0 ns, because the trials' timing
+  assumes 1.25 ns. The sign-off runs the bench at 1.25 ns, the grade's
+  included, so no sign-off run exercises the slice's function at a 1.0 ns
+  core clock except the power workload (model-states-1).
+
+Release 1.2
+-----------
+
+Release 1.2 adds the 1.0 GHz grade: release 1.1's function (release 1.0.1
+with ECO 1, from the copy of the sources that ECO 1 builds) implemented
+again from synthesis with the core clock at 1.0 ns, as a drop-in part for
+the chip's faster bin, with the ports, pins, pin layers and order, outlines,
+bank placements and supply bumps of release 1.0.1. ``make signoff
+SIGNOFF_FLAGS=--release`` on commit 3777f42 (runs/signoff-12.rst) rebuilt
+release 1.0.1, ECO 1 and the grade from an empty build folder and ended with
+every step passed, with SIGNOFF PASS at all six configurations as release
+runs and every final DEF byte for byte that of signoff-11. Release 1.1.3's
+function was signed off again in the same run, with the changed testbench.
+
+Until this release the grade's top failed one gate-level run, the recall
+run, on a limit of the testbench's reference model (256 states of one set),
+which the released RTL also reached on other line draws (runs/signoff-11.rst,
+runs/recall-limit-1.rst). The states that overflowed were placements of new
+lines in ways freed by recalls whose unblocks raced the lookups, and every
+one was distinct in what the ports can show (runs/model-states-1.rst). The
+model now keeps states that differ only in a free way's old fields once,
+reduces its state lists through keys, and keeps at most 16,384 states of one
+set, seven times the largest count measured. Only the model and its six- and
+seven-way patch changed. The recall run's stimulus and every other testbench
+file did not.
 
 What changes:
 
@@ -95,6 +308,10 @@ What changes:
 - The project's own equivalence check now also proves the routed bank and
   the routed top (the bank and the sensor as black boxes) against their
   RTL, at both grades, with a bad case for the top (runs/top-eqcheck-1.rst).
+- The testbench's reference model: free ways' old fields cleared in the
+  states kept, keyed reduction of the state lists, the limit at 16,384 with
+  its measured counts beside it, a printed count in every run, and ``make
+  model-limit-cases`` (in CI) and ``make model-states``.
 - ``scripts/check_bumps.py`` compares a top's bumps and M9 feed points with
   the release's, and ``make check-bumps-cases`` in CI shows it failing on a
   moved bump column. Flat timing reads the mode's false paths on ports, and
@@ -104,14 +321,14 @@ What changes:
    :header-rows: 1
 
    * - Figure
-     - Release 1.0.1 (signoff-10, signoff-11)
-     - 1.0 GHz grade (signoff-10, signoff-11)
+     - Release 1.0.1 (signoff-12)
+     - 1.0 GHz grade (signoff-12)
    * - ``dir_bank`` verdict, setup at SS / hold at FF
      - PASS, +73.0 / +10.0 ps
      - PASS, +37.1 / +9.8 ps
    * - ``fisher_dir`` verdict, setup at SS / hold at FF
      - PASS, +100.9 / +9.6 ps
-     - OPEN on ``gatesim`` alone, +87.8 / +9.3 ps
+     - PASS, +87.8 / +9.3 ps
    * - flat, setup at SS / hold at FF
      - +87.0 / +9.7 ps
      - +52.3 / +9.3 ps
@@ -135,7 +352,9 @@ release's scaled by 1.25. The project's own equivalence check of the top
 runs with its guard against pulses on clocks and resets off (two clocks),
 and the sign-off command's ``rtl`` check of the grade top rests 6 of its
 compare points on random cycles. No layout is made at six or seven ways at
-1.0 GHz.
+1.0 GHz. The reference model's limit is measured over seed sweeps, not
+derived, and the grade's bench runs with the core clock at 1.25 ns, as the
+release's does, except the power workload (runs/model-states-1.rst).
 
 Release 1.1.3
 -------------

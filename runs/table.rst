@@ -528,3 +528,14 @@ named in the first column.
      - 0 markers
      - 5,900 (top), 7,218 (bank); grade 50,584 (top with banks and SRAMs, flow's design area), 7,291 (bank)
      - 32,470 (top), 9,080 (bank); grade 30,114 (top), 9,493 (bank)
+   * - `signoff-12 <signoff-12.rst>`_
+     - 2026-12-22
+     - 3777f42
+     - release 1.2: the same run with the reference model's state limit fixed and the pending list empty, every step passed; SIGNOFF PASS at all six configurations, each as a release run; every final DEF byte for byte signoff-11's
+     - +100.9 (top), +73.0 (bank), +87.0 (flat); grade +87.8 (top), +37.1 (bank), +52.3 (flat)
+     - 0
+     - +9.6 / +10.0 / +9.7 (FF); grade +9.3 / +9.8 / +9.3 (FF)
+     - 2 gcells (top); grade 1 track (top)
+     - 0 markers
+     - 5,900 (top), 7,218 (bank); grade 50,584 (top with banks and SRAMs, flow's design area), 7,291 (bank)
+     - 32,470 (top), 9,080 (bank); grade 30,114 (top), 9,493 (bank)
