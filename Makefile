@@ -382,28 +382,28 @@ model-limit-cases:
 	@$(call run_model_limit,$(BUILD)/model-limit)
 
 # Most states the model keeps for one set in the recall run, over a range of seeds
-# MODEL_WAYS sets the banks and the model (6 and 7 take the patched copy, as bench-ways does).
-MODEL_WAYS ?= 8
-MODEL_SEEDS ?= 1 100
-MODEL_PERIODS ?= 1.25 1.0
+# STATES_WAYS sets the banks and the model (6 and 7 take the patched copy, as bench-ways does).
+STATES_WAYS ?= 8
+STATES_SEEDS ?= 1 100
+STATES_PERIODS ?= 1.25 1.0
 .PHONY: model-states
 model-states:
-	@rm -rf $(BUILD)/model-states/$(MODEL_WAYS)
-	@mkdir -p $(BUILD)/model-states/$(MODEL_WAYS)/tb
+	@rm -rf $(BUILD)/model-states/$(STATES_WAYS)
+	@mkdir -p $(BUILD)/model-states/$(STATES_WAYS)/tb
 	@test -n "$(FLOW_HOME)" || { echo "model-states: FLOW_HOME is not set, so the kit's cell models are missing"; exit 1; }
-	@dir=$(BUILD)/model-states/$(MODEL_WAYS); cp tb/ref_model_pkg.sv tb/fisher_dir_tb.sv $$dir/tb/ || exit 1; \
-	if [ $(MODEL_WAYS) -ne 8 ]; then \
+	@dir=$(BUILD)/model-states/$(STATES_WAYS); cp tb/ref_model_pkg.sv tb/fisher_dir_tb.sv $$dir/tb/ || exit 1; \
+	if [ $(STATES_WAYS) -ne 8 ]; then \
 	    patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $$dir < tb/ways.patch || exit 1; \
-	    sed -i "s/^  localparam int WAYS = 8;$$/  localparam int WAYS = $(MODEL_WAYS);/" $$dir/tb/ref_model_pkg.sv || exit 1; \
-	    grep -qxF '  localparam int WAYS = $(MODEL_WAYS);' $$dir/tb/ref_model_pkg.sv || \
-	        { echo "model-states: the model copy does not take $(MODEL_WAYS) ways"; exit 1; }; \
+	    sed -i "s/^  localparam int WAYS = 8;$$/  localparam int WAYS = $(STATES_WAYS);/" $$dir/tb/ref_model_pkg.sv || exit 1; \
+	    grep -qxF '  localparam int WAYS = $(STATES_WAYS);' $$dir/tb/ref_model_pkg.sv || \
+	        { echo "model-states: the model copy does not take $(STATES_WAYS) ways"; exit 1; }; \
 	fi; \
 	printf '%s\n' $(filter-out rtl/thermal_droop_sensor.sv,$(call design_files,fisher_dir)) \
 	    tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv tb/models/fakeregfile_128x64.sv \
 	    tb/models/sensor_model_pkg.sv tb/models/thermal_droop_sensor_model.sv \
 	    $$dir/tb/ref_model_pkg.sv $$dir/tb/fisher_dir_tb.sv tb/bank_ways.sv > $$dir/sources.txt; \
 	echo $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v > $$dir/libraries.txt
-	@$(call run_model_states,$(BUILD)/model-states/$(MODEL_WAYS),$(MODEL_WAYS),$(word 1,$(MODEL_SEEDS)),$(word 2,$(MODEL_SEEDS)),$(MODEL_PERIODS))
+	@$(call run_model_states,$(BUILD)/model-states/$(STATES_WAYS),$(STATES_WAYS),$(word 1,$(STATES_SEEDS)),$(word 2,$(STATES_SEEDS)),$(STATES_PERIODS))
 
 # Flat timing of the top with its four bank copies, from each level's sign-off output
 .PHONY: flat-timing check-targets

@@ -195,8 +195,12 @@ took ``+verilator+seed+1`` and ``+verilator+rand+reset+2``, as the sign-off
 runs do; the draws with ``+seed=10`` and ``+seed=19`` keep 320 and 500
 states, as before, since none of their states differ only in a free way. All
 of these runs passed. ``make model-states`` repeats the simulator's rows
-(MODEL_WAYS, MODEL_SEEDS, MODEL_PERIODS). Its run over seeds 1 to 300 at
-both periods, with the final model, printed:
+(STATES_WAYS, STATES_SEEDS, STATES_PERIODS). Its run over seeds 1 to 300
+at both periods, with the final model, printed the lines below. The variables
+were named MODEL_WAYS, MODEL_SEEDS and MODEL_PERIODS then, and were renamed
+because ``make bench-ways`` already takes MODEL_WAYS (the ways of its model
+copy): with a default for it, CI's six- and seven-way runs failed 8 of 12 at
+each width on a model copy at eight ways, which is how the clash was found.
 
 .. code-block:: text
 
