@@ -211,11 +211,11 @@ Closed
   ordered by corner at every point of every delay table (``make
   view-corners``, signoff-4, signoff-6 and signoff-8), so no fast view
   carries slow delays.
-- CI (``make test``) passes, 22 of 22 targets in 9 min 31 s on commit
-  904980e from a fresh clone with an empty home (``.ci/run``), with the
+- CI (``make test``) passes, 23 of 23 targets in 7 min 6 s on commit
+  39a343f from a fresh clone with an empty home (``.ci/run``), with the
   function checks of the release and of ECO 1, the six- and seven-way runs
-  and the bad cases of the view-order check, the GDS merge and the bump
-  check.
+  and the bad cases of the view-order check, the GDS merge, the bump
+  check and the reference model's state limit.
 
 Open
 ~~~~

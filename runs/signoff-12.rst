@@ -130,4 +130,14 @@ The largest count in any run of the sign-off is 360, against the limit of
 it names signoff-12 for every level and grade, and the grade top's verdict
 is now PASS. No figure in it changed.
 
-Not run here: CI, which runs after this record on the record's commit.
+CI
+--
+
+CI (``.ci/run`` in a fresh clone with an empty home) on the commit of this
+record, 7bef52e, failed one of 23 targets: ``bench-ways`` failed 8 of 12
+runs at six and at seven ways, because ``make model-states`` had given
+MODEL_WAYS, the variable with which bench-ways sets the ways of its model
+copy, a default of eight (the copies ran at eight ways in banks of six and
+seven). signoff-12's commit predates that target, and its six- and seven-way
+runs passed. With the variables renamed, CI passed 23 of 23 on commit
+39a343f in 7 min 6 s, ``model-limit-cases`` included.
