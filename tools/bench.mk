@@ -45,3 +45,9 @@ for period in $(5); do for seed in $$(seq $(3) $(4)); do echo "$$period $$seed";
     $$dir > $$dir/results.txt || exit 1; \
 python3 scripts/model_states.py --ways $(2) $$dir/results.txt
 endef
+
+# One run of the slice testbench: $(call run_bench_once,DIR,LOG,PLUSARGS)
+# DIR holds sim.f and the simulator's cache. The bench prints to LOG and the simulator to
+# LOG.err, and the status is the simulator's, so a bench that fails its checks exits 0.
+run_bench_once = timeout 300 $(SIM) sim -f $(1)/sim.f --top fisher_dir_tb --timescale 1ns/1ps --threads 4 \
+    --build-threads 4 --cache $(1)/cache $(3) < /dev/null > $(2) 2> $(2).err
