@@ -18,9 +18,22 @@ GRADE_FLAT := $(GRADE_BUILD)/targets/flat
 GRADE_XCHECK := $(GRADE_BUILD)/xcheck
 
 .PHONY: signoff-1ghz grade-signoff-dir_bank grade-signoff-fisher_dir grade-flat-timing grade-check-targets \
-        grade-eqcheck
+        grade-eqcheck designs-1ghz
 
-grade-%: $(ECO1)/source.done $(TOP)/final.def FORCE
+# The grade's own design descriptions
+# They are ECO 1's copies with clk at the grade's period, which the bench and
+# the power workload take, so that ECO 1's stay at 1.25 ns. Only the grade's
+# sign-off configurations read them; the flow reads ECO 1's file lists.
+GRADE_PERIOD_NS := 1.0
+GRADE_SOURCE := $(GRADE_BUILD)/src
+GRADE_DESIGNS := $(GRADE_SOURCE)/design.json $(GRADE_SOURCE)/designs/dir_bank.json
+
+designs-1ghz: $(GRADE_DESIGNS)
+
+$(GRADE_SOURCE)/%.json: $(ECO1)/source.done scripts/grade_designs.py flow/grade.mk
+	python3 scripts/grade_designs.py --clock clk --period-ns $(GRADE_PERIOD_NS) $(ECO1_SOURCE)/$*.json $@
+
+grade-%: $(ECO1)/source.done $(GRADE_DESIGNS) $(TOP)/final.def FORCE
 	@$(MAKE) --no-print-directory $(GRADE_VARIABLES) $*
 
 # Whole sign-off runs of the grade, bank first
@@ -28,11 +41,11 @@ grade-%: $(ECO1)/source.done $(TOP)/final.def FORCE
 # --record for a grade's first figures. The sign-off command refuses
 # --record beside --release, so figures are recorded in a run of their own.
 GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-grade-signoff-dir_bank: $(ECO1)/source.done $(TOP)/final.def
+grade-signoff-dir_bank: $(ECO1)/source.done $(GRADE_DESIGNS) $(TOP)/final.def
 	@$(MAKE) --no-print-directory $(GRADE_VARIABLES) views-dir_bank final-dir_bank
 	signoff run signoff/dir_bank_1ghz.toml --out $(GRADE_SIGNOFF_BANK) -j $(SIGNOFF_JOBS) $(GRADE_SIGNOFF_FLAGS)
 
-grade-signoff-fisher_dir: $(ECO1)/source.done $(TOP)/final.def
+grade-signoff-fisher_dir: $(ECO1)/source.done $(GRADE_DESIGNS) $(TOP)/final.def
 	@$(MAKE) --no-print-directory $(GRADE_VARIABLES) final-fisher_dir
 	signoff run signoff/fisher_dir_1ghz.toml --out $(GRADE_SIGNOFF_TOP) -j $(SIGNOFF_JOBS) $(GRADE_SIGNOFF_FLAGS)
 
@@ -55,7 +68,7 @@ grade-eqcheck: $(ECO1)/source.done $(TOP)/final.def
 # The grade from synthesis to sign-off, then the own checks and hand-off views
 # Every step runs even when one before it fails, and the target fails at the
 # end if any did.
-signoff-1ghz:
+signoff-1ghz: $(GRADE_DESIGNS)
 	@failed=""; \
 	run() { echo "signoff-1ghz: $$*"; "$$@" || failed="$$failed\n  $$*"; }; \
 	run $(MAKE) --no-print-directory grade-signoff-dir_bank; \
@@ -87,3 +100,48 @@ signoff-1ghz:
 handoff-1ghz: $(ECO1)/source.done $(TOP)/final.def
 	@$(MAKE) --no-print-directory $(GRADE_VARIABLES) HANDOFF_DIR=$(BUILD)/handoff/1ghz handoff-dir_bank handoff-fisher_dir
 	python3 scripts/handoff_check.py --folder dir_bank --folder fisher_dir $(BUILD)/handoff/1ghz
+
+# Show that the bench's checks at the grade's period fail on bad copies
+# Each case of tests/cases/bench_period/cases.txt runs the release's rtl/ and tb/, or a copy of
+# them with the case's patch, and must pass or end in BENCH FAIL with the case's message.
+.PHONY: bench-period-cases
+BENCH_PERIOD := $(BUILD)/bench-period
+BENCH_PERIOD_CASES := tests/cases/bench_period
+bench-period-cases:
+	@rm -rf $(BENCH_PERIOD)
+	@mkdir -p $(BENCH_PERIOD)
+	@test -n "$(FLOW_HOME)" || { echo "bench-period-cases: FLOW_HOME is not set, so the kit's cell models are missing"; exit 1; }
+	@sed -e '/^#/d' -e '/^ *$$/d' -e 's/ *| */|/g' -e 's/ *$$//' $(BENCH_PERIOD_CASES)/cases.txt > $(BENCH_PERIOD)/cases.txt
+	@failed=""; \
+	while IFS='|' read -r name patch plusargs message; do \
+	    copy=$${patch%.patch}; dir=$(BENCH_PERIOD)/$${copy:-release}; \
+	    if [ ! -d $$dir ]; then \
+	        mkdir -p $$dir && cp -r rtl tb $$dir || exit 1; \
+	        if [ -n "$$patch" ]; then \
+	            patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $$dir < $(BENCH_PERIOD_CASES)/$$patch || \
+	                { echo "bench-period-cases: $$patch no longer applies"; exit 1; }; \
+	        fi; \
+	        { echo "-v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"; \
+	          printf "$$dir/%s\n" $(filter-out rtl/thermal_droop_sensor.sv,$(call design_files,fisher_dir)) \
+	            tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv tb/models/fakeregfile_128x64.sv \
+	            tb/models/sensor_model_pkg.sv tb/models/thermal_droop_sensor_model.sv \
+	            tb/ref_model_pkg.sv tb/fisher_dir_tb.sv; } > $$dir/sim.f; \
+	    fi; \
+	    log=$(BENCH_PERIOD)/$$name.log; status=0; \
+	    $(call run_bench_once,$$dir,$$log,$$plusargs) || status=$$?; \
+	    last=$$(tail -n 1 $$log); \
+	    if [ $$status -ne 0 ]; then \
+	        echo "bench-period-cases: $$name: the simulator exited $$status"; tail -n 3 $$log.err; failed="$$failed $$name"; \
+	    elif [ -z "$$message" ]; then \
+	        if [ "$$last" = "BENCH PASS" ]; then echo "bench-period-cases: $$name: $$plusargs passes"; \
+	        else echo "bench-period-cases: $$name: $$plusargs fails, expected to pass"; grep -m 3 '^ERROR' $$log; \
+	            failed="$$failed $$name"; fi; \
+	    elif [ "$${last%% *}" = BENCH ] && [ "$$last" != "BENCH PASS" ] && grep '^ERROR ' $$log | grep -m 1 -F "$$message"; then \
+	        echo "bench-period-cases: $$name: $$plusargs fails as expected"; \
+	    else \
+	        echo "bench-period-cases: $$name: $$plusargs does not fail with '$$message'"; tail -n 3 $$log; \
+	        failed="$$failed $$name"; \
+	    fi; \
+	done < $(BENCH_PERIOD)/cases.txt; \
+	if [ -n "$$failed" ]; then echo "bench-period-cases: wrong outcome in$$failed"; exit 1; fi; \
+	echo "bench-period-cases: every case passed or failed as listed"

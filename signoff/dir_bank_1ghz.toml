@@ -1,9 +1,10 @@
 # Directory bank partition, 1.0 GHz grade: sign-off configuration
 # The design is the ECO 1 copy of the sources that make eco1-source writes,
-# built again from synthesis at 1.0 ns in build/1ghz.
+# built again from synthesis at 1.0 ns in build/1ghz. Its description is the
+# grade's own (make designs-1ghz), with clk at 1.0 ns for the bench.
 name = "dir_bank-1ghz"
 include = ["signoff/dir_bank_1ghz.limits.toml", "signoff/dir_bank_1ghz.power.toml"]
-design = "build/eco1/src/designs/dir_bank.json"
+design = "build/1ghz/src/designs/dir_bank.json"
 
 [files]
 synth = "build/1ghz/dir_bank/synth.v"

@@ -1,11 +1,13 @@
 # Fisher-DIR slice top, 1.0 GHz grade: sign-off configuration
 # The design is the ECO 1 copy of the sources, built again from synthesis at
-# 1.0 ns in build/1ghz with the grade's bank. The bumps are the release's,
-# so the grade reads the release's bump feed points; make grade-check-bumps
-# shows that the grade's M9 straps and feed points equal the release's.
+# 1.0 ns in build/1ghz with the grade's bank. Its description is the grade's
+# own (make designs-1ghz), with clk at 1.0 ns for the bench. The bumps are
+# the release's, so the grade reads the release's bump feed points; make
+# grade-check-bumps shows that the grade's M9 straps and feed points equal
+# the release's.
 name = "fisher_dir-1ghz"
 include = ["signoff/fisher_dir_1ghz.limits.toml", "signoff/fisher_dir_power.toml"]
-design = "build/eco1/src/design.json"
+design = "build/1ghz/src/design.json"
 patience = 3
 
 # Bank views: the routed bank's by default. CI's early run, which places no

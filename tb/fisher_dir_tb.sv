@@ -6,6 +6,7 @@ module fisher_dir_tb;
 
   // Clocks and resets
   real period_ns;
+  real run_period_ns;
   logic clk = 1'b0;
   logic pclk = 1'b0;
   logic rst_n = 1'b0;
@@ -79,6 +80,7 @@ module fisher_dir_tb;
 
   initial begin
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.25;
+    run_period_ns = period_ns;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     model = new();
@@ -97,10 +99,13 @@ module fisher_dir_tb;
   end
 
   // Stop a run that hangs
-  longint watchdog_cycles = 100000;
+  // The bound is 125 us at the run's own period, which is 100,000 cycles at 1.25 ns. The APB clock
+  // stays at 10 ns, so a run of many register accesses takes more clk cycles at a shorter period.
+  longint watchdog_cycles;
 
   initial begin
     #1;
+    watchdog_cycles = longint'(125000.0 / run_period_ns);
     while (now < watchdog_cycles) #(period_ns * 1000.0);
     model.fail($sformatf("watchdog: test %s still running after %0d cycles", test_name, watchdog_cycles));
     $display("BENCH FAIL watchdog");
@@ -1378,21 +1383,28 @@ module fisher_dir_tb;
 
     // Read STATUS across the end of the reset sweep
     // The banks leave reset together and sweep for the same 512 cycles, so their ready bits must
-    // read alike. Each trial moves the read two clk cycles later against the rise of ready.
+    // read alike. Ready rises 519 clk cycles after the 50 ns pulse ends, and a read takes STATUS
+    // about 34 or 44 ns after it starts, one pclk cycle apart between simulators as the handshake's
+    // synchronizers line up. The reads start from 15 clk cycles before to 15 after the time 38.5 ns
+    // ahead of the rise, two cycles apart, so each simulator sees ready rise at least four trials
+    // from either end. A read waits a whole number of pclk edges, so the pulse starts after the
+    // first edge by what is left, 1 to 11 ns.
     begin
       int reads_ready = 0;
       int reads_waiting = 0;
       for (int trial = 0; trial < 16; trial++) begin
+        real read_after = 50.0 + (519 + 2 * trial - 15) * period_ns - 38.5;
+        int edges = int'($ceil((read_after + 1.0) / 10.0));
         @(posedge pclk);
         fork
           begin
-            #(1.0 + 2.5 * (3 - trial % 4));
+            #(10.0 * edges - read_after);
             rst_n = 1'b0;
             #(50.0);
             rst_n = 1'b1;
           end
           begin
-            repeat (64 + trial / 4) @(posedge pclk);
+            repeat (edges) @(posedge pclk);
             apb_read(REG_STATUS, value);
             if (model.verbose) $display("[%0d] STATUS trial %0d reads %02h", now, trial, value[7:0]);
             if ((value[7:4] != 4'h0 && value[7:4] != 4'hF) || value[0] != &value[7:4]) begin
@@ -1565,6 +1577,8 @@ module fisher_dir_tb;
     bit [31:0] value;
     int most_waits;
     real slow_periods [3] = '{4.9, 10.3, 27.7};
+    realtime clk_rise;
+    realtime clk_period;
 
     // Read the registers that the sequences start from
     apb_shadow.delete();
@@ -1681,8 +1695,17 @@ module fisher_dir_tb;
       apb_run(transfers, $sformatf("apb clk %0.1f ns", slow_periods[i]), most_waits);
       $display("[%0d] apb: clk at %0.1f ns, at most %0d wait states", now, slow_periods[i], most_waits);
     end
-    period_ns = 1.25;
+
+    // Return to the run's own period and measure it between two clk edges
+    period_ns = run_period_ns;
     cycles(4);
+    clk_rise = $realtime;
+    @(posedge clk);
+    clk_period = $realtime - clk_rise;
+    if (clk_period < run_period_ns - 0.001 || clk_period > run_period_ns + 0.001) begin
+      model.fail($sformatf("apb: clk period %0.3f ns after the slow-clock trials, the run's is %0.3f ns", clk_period,
+                           run_period_ns));
+    end
 
     // Leave the registers as the rest of the run expects them
     apb_write(REG_SENSOR_INTERVAL, 0);
