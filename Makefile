@@ -32,6 +32,10 @@ GRADE ?=
 export GRADE
 SDC_DIR := $(if $(GRADE),constraints/$(GRADE),constraints)
 grade_settings = $(if $(GRADE),flow/$(1)/settings_$(GRADE).tcl)
+# Spare base: SPARES=1 adds spare groups to each level (flow/spares.mk)
+SPARES ?=
+export SPARES
+spares_flow = $(if $(SPARES),flow/spares/spares.tcl flow/spares/ties.tcl flow/$(1)/settings_spares.tcl)
 SDC_dir_bank := $(SDC_DIR)/dir_bank_func.sdc
 SDC_fisher_dir ?= $(SDC_DIR)/fisher_dir_func.sdc
 
@@ -93,7 +97,8 @@ $(eval $(call synth_rules,fisher_dir))
 
 # Bank layout stages
 BANK := $(BUILD)/dir_bank
-BANK_FLOW := flow/dir_bank/settings.tcl $(call grade_settings,dir_bank) $(FLOW_COMMON) tools/tools.mk $(SDC_dir_bank)
+BANK_FLOW := flow/dir_bank/settings.tcl $(call grade_settings,dir_bank) $(call spares_flow,dir_bank) $(FLOW_COMMON) \
+    tools/tools.mk $(SDC_dir_bank)
 
 floorplan-dir_bank: $(BANK)/floorplan.def
 
@@ -188,7 +193,7 @@ $(BANK)/views/dir_bank_ss.lib: $(BANK)/views.inputs
 # Picture of the routed bank for the documents
 image-dir_bank: $(BANK)/final.gds
 	@mkdir -p doc/images
-	python3 scripts/layout_image.py --gds $< --top dir_bank --width 600 --out doc/images/dir_bank$(if $(GRADE),_$(GRADE)).png
+	python3 scripts/layout_image.py --gds $< --top dir_bank --width 600 --out doc/images/dir_bank$(if $(GRADE),_$(GRADE))$(if $(SPARES),_spares).png
 
 # Feed points of the bank's grid at the top's M7 straps, for the IR check
 power-sources-dir_bank: $(BANK)/final.def
@@ -200,6 +205,8 @@ include flow/eco_bank.mk
 include flow/eco_top.mk
 include flow/grade.mk
 include flow/bumps.mk
+include flow/spares.mk
+include flow/spares_checks.mk
 
 # Whole sign-off run of the routed bank
 # SIGNOFF_FLAGS=--release runs it against the release bars. SIGNOFF_JOBS

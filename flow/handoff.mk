@@ -8,8 +8,9 @@ HANDOFF_BANK := $(HANDOFF_DIR)/dir_bank
 HANDOFF_TOP := $(HANDOFF_DIR)/fisher_dir
 HANDOFF_SENSOR := $(HANDOFF_DIR)/thermal_droop_sensor
 
-STAMP = python3 scripts/handoff_stamp.py file --run '$(HANDOFF_RUN)' $(HANDOFF_GRADE_NOTE)
+STAMP = python3 scripts/handoff_stamp.py file --run '$(HANDOFF_RUN)' $(HANDOFF_GRADE_NOTE) $(HANDOFF_SPARES_NOTE)
 HANDOFF_GRADE_NOTE = $(if $(GRADE),--note 'view of the $(GRADE) speed grade: release 1.1'\''s function built again from synthesis at its own core clock')
+HANDOFF_SPARES_NOTE = $(if $(SPARES),--note 'view of the spare base: release 1.0.1'\''s function built again with spare groups at both levels')
 MANIFEST = python3 scripts/handoff_stamp.py manifest --run '$(HANDOFF_RUN)'
 upper_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 level_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/views/$(1)_$(mode)_$(corner).sdc))
@@ -32,9 +33,9 @@ define mode_sdc
 	@grep -A1 '^mode_sdc:$$' $(BUILD)/$(1)/mode_sdc_$(2).log | tail -1
 endef
 
-# Every view and its header: the release's set, then ECO 1's and the grade's
-# beside it
-handoff: handoff-release handoff-eco1 handoff-1ghz
+# Every view and its header: the release's set, then ECO 1's, the grade's
+# and the spare base's beside it
+handoff: handoff-release handoff-eco1 handoff-1ghz handoff-spares
 
 # The release's whole set, then the check
 handoff-release: handoff-dir_bank handoff-fisher_dir handoff-sensor

@@ -80,6 +80,8 @@ proc ungated_leaf {inst} {
 # Give each SRAM a copy of the nearest ungated buffer of the register tree
 # Buffers that feed the stage clock gates count, so the SRAMs are clocked
 # from next to their own logic, a gate delay ahead of the gated flops.
+# Spare flops are left out: their leaves lie a level deeper, and an SRAM on
+# one of them lost 100 ps of its read path.
 set leaves {}
 foreach net [$block_db getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
@@ -87,7 +89,9 @@ foreach net [$block_db getNets] {
     set flops 0
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        if {[string match SDFH* [[[$iterm getInst] getMaster] getName]]} { incr flops }
+        if {[string match SDFH* [[[$iterm getInst] getMaster] getName]] && ![string match spare_* [[$iterm getInst] getName]]} {
+            incr flops
+        }
         if {[string match ICG* [[[$iterm getInst] getMaster] getName]] && [$iterm isInputSignal]} { incr flops }
     }
     if {$driver eq "" || $flops == 0} continue

@@ -150,6 +150,12 @@ puts [format "floorplan: %d pins on %s from x = %.3f um" [llength $ports] $pin_l
 # Swap in scan flops before placement
 swap_scan_flops scan_en
 
+# Add the spare groups of the spare base
+if {[info exists ::env(SPARES)] && $::env(SPARES) ne ""} {
+    source flow/spares/spares.tcl
+    insert_spare_groups
+}
+
 check_stage floorplan 1
 save_stage floorplan
 report_stage floorplan 0

@@ -9,6 +9,10 @@ read_verilog $build_dir/synth.v
 link_design $block
 read_constraints
 
+# Spare base settings, with the release's pass-through pins
+set spares [expr {[info exists ::env(SPARES)] && $::env(SPARES) ne ""}]
+if {$spares} { source flow/spares/spares.tcl }
+
 set block_db [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set units [$block_db getDbUnitsPerMicron]
@@ -560,6 +564,9 @@ if {[info exists kept_pins_def]} {
 dict for {side ports} $sides {
     puts "floorplan: [llength $ports] pins on the $side edge"
 }
+
+# Add the spare groups of the spare base
+if {$spares} { insert_spare_groups }
 
 save_stage floorplan
 report_stage floorplan

@@ -21,7 +21,8 @@ SENSOR_VIEWS := views/thermal_droop_sensor.lef views/thermal_droop_sensor_ss.lib
 BLACKBOXES_fisher_dir := $(sort $(BLACKBOXES_fisher_dir) thermal_droop_sensor)
 BLOCK_LIBS_fisher_dir := views/thermal_droop_sensor_ss.lib $(BANK_VIEWS)/dir_bank_ss.lib
 
-TOP_FLOW := flow/fisher_dir/settings.tcl $(call grade_settings,fisher_dir) $(FLOW_COMMON) tools/tools.mk $(SDC_fisher_dir) $(SENSOR_VIEWS)
+TOP_FLOW := flow/fisher_dir/settings.tcl $(call grade_settings,fisher_dir) $(call spares_flow,fisher_dir) $(FLOW_COMMON) \
+    tools/tools.mk $(SDC_fisher_dir) $(SENSOR_VIEWS)
 
 .PHONY: floorplan-fisher_dir place-fisher_dir check-floorplan-fisher_dir test-check-floorplan-fisher_dir \
         early-fisher_dir bank-outline-views sensor-views clock-fisher_dir route-fisher_dir final-fisher_dir \
@@ -147,7 +148,7 @@ eqcheck-fisher_dir-case-run:
 
 # Picture of the top for the documents
 image-fisher_dir: $(TOP)/final.gds
-	python3 scripts/layout_image.py --gds $< --top fisher_dir --out doc/images/fisher_dir$(if $(GRADE),_$(GRADE)).png
+	python3 scripts/layout_image.py --gds $< --top fisher_dir --out doc/images/fisher_dir$(if $(GRADE),_$(GRADE))$(if $(SPARES),_spares).png
 
 # Bump feed points for the IR analysis, from the routed grid
 power-sources-fisher_dir: $(TOP)/final.def
