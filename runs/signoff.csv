@@ -23,10 +23,10 @@ dir_bank,synth_cells,6803
 dir_bank,timed_endpoints,5376
 dir_bank,wire_length_um,109370
 dir_bank-1ghz,bench_acks_per_kcycle,1000
-dir_bank-1ghz,bench_apb_back_to_back_transfers,153
+dir_bank-1ghz,bench_apb_back_to_back_transfers,154
 dir_bank-1ghz,bench_apb_max_wait_states,23
 dir_bank-1ghz,bench_completion_wait_cycles,8
-dir_bank-1ghz,bench_fill_egress_stall_cycles,3846
+dir_bank-1ghz,bench_fill_egress_stall_cycles,3912
 dir_bank-1ghz,bench_fill_peak_egress_messages,129
 dir_bank-1ghz,bench_fill_peak_request_queue,128
 dir_bank-1ghz,bench_fill_peak_transactions,32
@@ -68,6 +68,29 @@ dir_bank-eco1,setup_slack_ns,0.073003
 dir_bank-eco1,synth_cells,6815
 dir_bank-eco1,timed_endpoints,5376
 dir_bank-eco1,wire_length_um,109940
+dir_bank-spares,bench_acks_per_kcycle,1000
+dir_bank-spares,bench_apb_back_to_back_transfers,153
+dir_bank-spares,bench_apb_max_wait_states,23
+dir_bank-spares,bench_completion_wait_cycles,8
+dir_bank-spares,bench_fill_egress_stall_cycles,3846
+dir_bank-spares,bench_fill_peak_egress_messages,129
+dir_bank-spares,bench_fill_peak_request_queue,128
+dir_bank-spares,bench_fill_peak_transactions,32
+dir_bank-spares,bench_max_latency_cycles,9
+dir_bank-spares,bench_passthrough_cycles,2
+dir_bank-spares,bench_requests_per_kcycle,1000
+dir_bank-spares,cell_area_um2,1426.27
+dir_bank-spares,core_area_um2,10746
+dir_bank-spares,die_area_um2,11203.3
+dir_bank-spares,excepted_endpoints,0
+dir_bank-spares,exceptions,2
+dir_bank-spares,hold_slack_ns,0.009649
+dir_bank-spares,period_ns,1.25
+dir_bank-spares,power_mw,64.2613
+dir_bank-spares,setup_slack_ns,0.08135
+dir_bank-spares,synth_cells,6803
+dir_bank-spares,timed_endpoints,5456
+dir_bank-spares,wire_length_um,110572
 fisher_dir,bench_acks_per_kcycle,1000
 fisher_dir,bench_apb_back_to_back_transfers,153
 fisher_dir,bench_apb_max_wait_states,23
@@ -93,10 +116,10 @@ fisher_dir,synth_cells,18649
 fisher_dir,timed_endpoints,37288
 fisher_dir,wire_length_um,489164
 fisher_dir-1ghz,bench_acks_per_kcycle,1000
-fisher_dir-1ghz,bench_apb_back_to_back_transfers,153
+fisher_dir-1ghz,bench_apb_back_to_back_transfers,154
 fisher_dir-1ghz,bench_apb_max_wait_states,23
 fisher_dir-1ghz,bench_completion_wait_cycles,8
-fisher_dir-1ghz,bench_fill_egress_stall_cycles,3846
+fisher_dir-1ghz,bench_fill_egress_stall_cycles,3912
 fisher_dir-1ghz,bench_fill_peak_egress_messages,129
 fisher_dir-1ghz,bench_fill_peak_request_queue,128
 fisher_dir-1ghz,bench_fill_peak_transactions,32
@@ -140,3 +163,27 @@ fisher_dir-eco1,setup_slack_ns,0.100922
 fisher_dir-eco1,synth_cells,18649
 fisher_dir-eco1,timed_endpoints,37288
 fisher_dir-eco1,wire_length_um,489164
+fisher_dir-spares,bench_acks_per_kcycle,1000
+fisher_dir-spares,bench_apb_back_to_back_transfers,153
+fisher_dir-spares,bench_apb_max_wait_states,23
+fisher_dir-spares,bench_completion_wait_cycles,8
+fisher_dir-spares,bench_fill_egress_stall_cycles,3846
+fisher_dir-spares,bench_fill_peak_egress_messages,129
+fisher_dir-spares,bench_fill_peak_request_queue,128
+fisher_dir-spares,bench_fill_peak_transactions,32
+fisher_dir-spares,bench_max_latency_cycles,9
+fisher_dir-spares,bench_passthrough_cycles,2
+fisher_dir-spares,bench_requests_per_kcycle,1000
+fisher_dir-spares,cell_area_um2,5071.13
+fisher_dir-spares,core_area_um2,64399.6
+fisher_dir-spares,die_area_um2,64399.6
+fisher_dir-spares,excepted_endpoints,518
+fisher_dir-spares,exceptions,17
+fisher_dir-spares,hold_slack_ns,0.008669
+fisher_dir-spares,max_delays_ns,11.25
+fisher_dir-spares,period_ns,1.25
+fisher_dir-spares,power_mw,286.358
+fisher_dir-spares,setup_slack_ns,0.107261
+fisher_dir-spares,synth_cells,18375
+fisher_dir-spares,timed_endpoints,37354
+fisher_dir-spares,wire_length_um,477152
