@@ -174,16 +174,16 @@ fisher_dir-spares,bench_fill_peak_transactions,32
 fisher_dir-spares,bench_max_latency_cycles,9
 fisher_dir-spares,bench_passthrough_cycles,2
 fisher_dir-spares,bench_requests_per_kcycle,1000
-fisher_dir-spares,cell_area_um2,5071.13
+fisher_dir-spares,cell_area_um2,5111.98
 fisher_dir-spares,core_area_um2,64399.6
 fisher_dir-spares,die_area_um2,64399.6
 fisher_dir-spares,excepted_endpoints,518
 fisher_dir-spares,exceptions,17
-fisher_dir-spares,hold_slack_ns,0.008669
+fisher_dir-spares,hold_slack_ns,0.009387
 fisher_dir-spares,max_delays_ns,11.25
 fisher_dir-spares,period_ns,1.25
-fisher_dir-spares,power_mw,286.358
-fisher_dir-spares,setup_slack_ns,0.107261
+fisher_dir-spares,power_mw,286.067
+fisher_dir-spares,setup_slack_ns,0.101403
 fisher_dir-spares,synth_cells,18375
-fisher_dir-spares,timed_endpoints,37354
-fisher_dir-spares,wire_length_um,477152
+fisher_dir-spares,timed_endpoints,37357
+fisher_dir-spares,wire_length_um,478990
