@@ -539,3 +539,25 @@ named in the first column.
      - 0 markers
      - 5,900 (top), 7,218 (bank); grade 50,584 (top with banks and SRAMs, flow's design area), 7,291 (bank)
      - 32,470 (top), 9,080 (bank); grade 30,114 (top), 9,493 (bank)
+   * - `grade-bench-1 <grade-bench-1.rst>`_
+     - 2026-12-22
+     - 91387e2
+     - the grade's two configurations signed off with the bench at 1.0 ns (``--record``); function runs at the four 800 MHz configurations; DEFs byte for byte signoff-12's
+     - grade +87.8 (top), +37.1 (bank)
+     - 0
+     - grade +9.3 / +9.8 (FF)
+     - not read
+     - 0 markers
+     - not read
+     - not read
+   * - `spares-base-1 <spares-base-1.rst>`_
+     - 2026-12-22
+     - c2fd8d1
+     - spare base: SIGNOFF PASS at ``dir_bank-spares`` and ``fisher_dir-spares`` (``--record``); first top failed the spine floorplan rule, second top with a named group passes it
+     - +101.4 (top), +81.4 (bank), +86.1 (flat, first top)
+     - 0
+     - +9.4 / +9.6 (FF)
+     - not read
+     - 0 markers
+     - 5,112 (top), 1,426 (bank), sign-off's cell area
+     - 40 groups, 1,480 spare cells (bank); 23 groups (top)
