@@ -67,11 +67,23 @@ What was tried and dropped
   second top holds 15 cells in its emptiest spine slice and its widest
   stretch is 9.2 um.
 
-Not yet run on the second top
------------------------------
+Second top's own checks
+-----------------------
 
-Flat timing, the target check, the bump check, equivalence, the four-state
-and scan checks, the spread check, the hand-off views and the layout picture
-ran on the first top only at the time of this record; the whole
-``make signoff-spares`` is to run again on the second. Part of this job, the
-metal-only ECO 1 on this base, has not started.
+.. code-block:: text
+
+   flat timing     func SS setup +86.6 ps, hold +32.1 ps; func FF hold +9.4 ps; shift SS/FF setup +780.9/+1021.6 ps
+   check_targets   SLVT 5.3% top, 0.3% bank; port register clocks largest 17.4 ps at SS (arrivals top 369.0 to
+                   384.2 ps), 16.6 ps at FF (214.3 to 224.4 ps), at most 30 ps
+   check_bumps     5 passed, 0 failed
+   eqcheck         EQUIVALENT, routed bank and routed top against the RTL
+   spread (top)    PASS: 851 spares in 23 groups (2.58% of 33,000 cells), worst group g22 the only server of 44 cells
+
+The top's clock arrivals at its bank-port registers (369.0 to 384.2 ps at SS,
+214.3 to 224.4 ps at FF) are ranges read from the target check, not the
+mean arrival over all sinks that the release's 359.0 ps and 212.8 ps are;
+that mean was not measured on the spare base.
+
+Not yet run on the second top: the four-state and scan checks, the hand-off
+views and the layout picture. ECO 1 by metal only on this base has not
+started.
