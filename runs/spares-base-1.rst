@@ -84,6 +84,7 @@ The top's clock arrivals at its bank-port registers (369.0 to 384.2 ps at SS,
 mean arrival over all sinks that the release's 359.0 ps and 212.8 ps are;
 that mean was not measured on the spare base.
 
-Not yet run on the second top: the four-state and scan checks, the hand-off
+The four-state and scan checks pass on the second top (XCHECK PASS; SCAN PASS,
+24 chains, 11,049 flops). Not yet run on it: the hand-off
 views and the layout picture. ECO 1 by metal only on this base has not
 started.
