@@ -86,5 +86,6 @@ that mean was not measured on the spare base.
 
 The four-state and scan checks pass on the second top (XCHECK PASS; SCAN PASS,
 24 chains, 11,049 flops). Not yet run on it: the hand-off
-views and the layout picture. ECO 1 by metal only on this base has not
+views. The pictures doc/images/dir_bank_spares.png and fisher_dir_spares.png
+are from this build (make spares-images). ECO 1 by metal only on this base has not
 started.
