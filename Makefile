@@ -204,6 +204,8 @@ include flow/eco.mk
 include flow/eco_bank.mk
 include flow/eco_top.mk
 include flow/grade.mk
+include flow/bench_cases.mk
+include flow/eco2.mk
 include flow/bumps.mk
 include flow/spares.mk
 include flow/spares_checks.mk
@@ -435,8 +437,10 @@ check-targets:
 
 # Every level from its RTL to GDS, signed off, then the project's own checks,
 # the hand-off views and the integration tables, then ECO 1 on the released
-# bank in its own folder, signed off at both levels with the same checks, and
-# then the 1.0 GHz grade in its own folder (make signoff-1ghz runs it alone)
+# bank in its own folder, signed off at both levels with the same checks,
+# then ECO 2's top laid out again around the ECO 1 bank (make signoff-eco2
+# runs it alone), and then the 1.0 GHz grade in its own folder (make
+# signoff-1ghz runs it alone)
 # Every step runs even when one before it fails, and the target fails at the
 # end if any did.
 # The top's sign-off reads the bank's run through its [[macro]] report. With
@@ -486,6 +490,7 @@ signoff:
 	    --report fisher_dir=$(TOP)/place.log --report dir_bank=$(BANK)/place.log --out $(ECO1_XCHECK)/scan_fisher_dir; \
 	run $(MAKE) --no-print-directory handoff-eco1; \
 	run $(MAKE) --no-print-directory view-corners-eco1; \
+	run $(MAKE) --no-print-directory signoff-eco2; \
 	run $(MAKE) --no-print-directory signoff-1ghz SIGNOFF_RUN=$(SIGNOFF_RUN); \
 	if [ -n "$$failed" ]; then printf "signoff: failed:$$failed\n"; exit 1; fi; echo "signoff: every step passed"
 

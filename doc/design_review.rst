@@ -214,9 +214,15 @@ protocol models.
        so a completion waits for ever.
      - high
      - Every message passes the result buffer in production order, and
-       steering always leaves one slot unreserved.
+       steering always leaves one slot unreserved. With ECO 2 the table takes
+       finished transactions in turn, from the number after the one taken
+       last, so a completion waits behind at most the 31 others (140 cycles
+       after its last acknowledgment, interface specification, Requests).
      - ``test=backpressure`` (``completion_wait_cycles`` of 8); the pipeline
-       model's bounded wait.
+       model's bounded wait; ``test=completion_bound`` (a GetX completion
+       under a full-rate stream of forwards to other lines, run by the
+       configurations with ECO 2, and failing on the tables of release
+       1.0.1 and ECO 1 in ``make eco2-bench-cases``).
    * - S4
      - An owner's PutM to an uncorrectable entry is retried for ever, or the
        way is freed while the owner still holds the line.

@@ -1,8 +1,9 @@
 # The 1.0 GHz grade
 
-# Release 1.1's function (the ECO 1 copy of the sources) built again from
-# synthesis at a 1.0 ns core clock, in a folder of its own. make grade-TARGET
-# runs any target of this Makefile for the grade, such as
+# The function of ECO 1 and ECO 2, built again from synthesis at a 1.0 ns
+# core clock in a folder of its own. The bank takes the ECO 1 copy of the
+# sources and the top the ECO 2 copy, which differ in the top alone. make
+# grade-TARGET runs any target of this Makefile for the grade, such as
 # grade-place-dir_bank; the grade's constraints and settings then follow
 # from GRADE.
 GRADE_BUILD := $(BUILD)/1ghz
@@ -10,7 +11,7 @@ GRADE_BUILD := $(BUILD)/1ghz
 # The top's floorplan takes its pass-through pins from the release's routed
 # top, so the grade needs the release built first.
 GRADE_VARIABLES := GRADE=1ghz BUILD=$(GRADE_BUILD) DESIGN_dir_bank=$(ECO1_SOURCE)/designs/dir_bank.json \
-    DESIGN_fisher_dir=$(ECO1_SOURCE)/design.json BANK_VIEWS=$(GRADE_BUILD)/dir_bank/views \
+    DESIGN_fisher_dir=$(ECO2_SOURCE)/design.json BANK_VIEWS=$(GRADE_BUILD)/dir_bank/views \
     RELEASE_TOP_DEF=$(TOP)/final.def
 GRADE_SIGNOFF_BANK := $(GRADE_BUILD)/flow/signoff-bank
 GRADE_SIGNOFF_TOP := $(GRADE_BUILD)/top/signoff-top
@@ -21,8 +22,8 @@ GRADE_XCHECK := $(GRADE_BUILD)/xcheck
         grade-eqcheck designs-1ghz
 
 # The grade's own design descriptions
-# They are ECO 1's copies with clk at the grade's period, which the bench and
-# the power workload take, so that ECO 1's stay at 1.25 ns. Only the grade's
+# They are the copies' descriptions with clk at the grade's period, which the bench and
+# the power workload take, so that the ECOs' stay at 1.25 ns. Only the grade's
 # sign-off configurations read them; the flow reads ECO 1's file lists.
 GRADE_PERIOD_NS := 1.0
 GRADE_SOURCE := $(GRADE_BUILD)/src
@@ -30,10 +31,13 @@ GRADE_DESIGNS := $(GRADE_SOURCE)/design.json $(GRADE_SOURCE)/designs/dir_bank.js
 
 designs-1ghz: $(GRADE_DESIGNS)
 
-$(GRADE_SOURCE)/%.json: $(ECO1)/source.done scripts/grade_designs.py flow/grade.mk
-	python3 scripts/grade_designs.py --clock clk --period-ns $(GRADE_PERIOD_NS) $(ECO1_SOURCE)/$*.json $@
+$(GRADE_SOURCE)/design.json: $(ECO2)/source.done scripts/grade_designs.py flow/grade.mk
+	python3 scripts/grade_designs.py --clock clk --period-ns $(GRADE_PERIOD_NS) $(ECO2_SOURCE)/design.json $@
 
-grade-%: $(ECO1)/source.done $(GRADE_DESIGNS) $(TOP)/final.def FORCE
+$(GRADE_SOURCE)/designs/dir_bank.json: $(ECO1)/source.done scripts/grade_designs.py flow/grade.mk
+	python3 scripts/grade_designs.py --clock clk --period-ns $(GRADE_PERIOD_NS) $(ECO1_SOURCE)/designs/dir_bank.json $@
+
+grade-%: $(ECO1)/source.done $(ECO2)/source.done $(GRADE_DESIGNS) $(TOP)/final.def FORCE
 	@$(MAKE) --no-print-directory $(GRADE_VARIABLES) $*
 
 # Whole sign-off runs of the grade, bank first
@@ -41,11 +45,11 @@ grade-%: $(ECO1)/source.done $(GRADE_DESIGNS) $(TOP)/final.def FORCE
 # --record for a grade's first figures. The sign-off command refuses
 # --record beside --release, so figures are recorded in a run of their own.
 GRADE_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
-grade-signoff-dir_bank: $(ECO1)/source.done $(GRADE_DESIGNS) $(TOP)/final.def
+grade-signoff-dir_bank: $(ECO1)/source.done $(ECO2)/source.done $(GRADE_DESIGNS) $(TOP)/final.def
 	@$(MAKE) --no-print-directory $(GRADE_VARIABLES) views-dir_bank final-dir_bank
 	signoff run signoff/dir_bank_1ghz.toml --out $(GRADE_SIGNOFF_BANK) -j $(SIGNOFF_JOBS) $(GRADE_SIGNOFF_FLAGS)
 
-grade-signoff-fisher_dir: $(ECO1)/source.done $(GRADE_DESIGNS) $(TOP)/final.def
+grade-signoff-fisher_dir: $(ECO1)/source.done $(ECO2)/source.done $(GRADE_DESIGNS) $(TOP)/final.def
 	@$(MAKE) --no-print-directory $(GRADE_VARIABLES) final-fisher_dir
 	signoff run signoff/fisher_dir_1ghz.toml --out $(GRADE_SIGNOFF_TOP) -j $(SIGNOFF_JOBS) $(GRADE_SIGNOFF_FLAGS)
 
@@ -58,10 +62,10 @@ grade-check-targets:
 	python3 scripts/check_targets.py --top $(GRADE_SIGNOFF_TOP) --bank $(GRADE_SIGNOFF_BANK) --flat $(GRADE_FLAT) \
 	    --config signoff/fisher_dir_1ghz.toml --limits signoff/fisher_dir_1ghz.limits.toml
 
-# Equivalence with the ECO 1 sources, scan taken off: the placed and the
+# Equivalence with the ECO sources, scan taken off: the placed and the
 # routed grade bank, and the routed grade top with the bank and the sensor
 # as boxes, with its bad case
-grade-eqcheck: $(ECO1)/source.done $(TOP)/final.def
+grade-eqcheck: $(ECO1)/source.done $(ECO2)/source.done $(TOP)/final.def
 	@$(MAKE) --no-print-directory $(GRADE_VARIABLES) eqcheck-dir_bank eqcheck-dir_bank-final eqcheck-fisher_dir \
 	    eqcheck-fisher_dir-cases
 
@@ -97,51 +101,6 @@ signoff-1ghz: $(GRADE_DESIGNS)
 
 # The grade's views beside the release's, in the hand-off's folder 1ghz
 .PHONY: handoff-1ghz
-handoff-1ghz: $(ECO1)/source.done $(TOP)/final.def
+handoff-1ghz: $(ECO1)/source.done $(ECO2)/source.done $(TOP)/final.def
 	@$(MAKE) --no-print-directory $(GRADE_VARIABLES) HANDOFF_DIR=$(BUILD)/handoff/1ghz handoff-dir_bank handoff-fisher_dir
 	python3 scripts/handoff_check.py --folder dir_bank --folder fisher_dir $(BUILD)/handoff/1ghz
-
-# Show that the bench's checks at the grade's period fail on bad copies
-# Each case of tests/cases/bench_period/cases.txt runs the release's rtl/ and tb/, or a copy of
-# them with the case's patch, and must pass or end in BENCH FAIL with the case's message.
-.PHONY: bench-period-cases
-BENCH_PERIOD := $(BUILD)/bench-period
-BENCH_PERIOD_CASES := tests/cases/bench_period
-bench-period-cases:
-	@rm -rf $(BENCH_PERIOD)
-	@mkdir -p $(BENCH_PERIOD)
-	@test -n "$(FLOW_HOME)" || { echo "bench-period-cases: FLOW_HOME is not set, so the kit's cell models are missing"; exit 1; }
-	@sed -e '/^#/d' -e '/^ *$$/d' -e 's/ *| */|/g' -e 's/ *$$//' $(BENCH_PERIOD_CASES)/cases.txt > $(BENCH_PERIOD)/cases.txt
-	@failed=""; \
-	while IFS='|' read -r name patch plusargs message; do \
-	    copy=$${patch%.patch}; dir=$(BENCH_PERIOD)/$${copy:-release}; \
-	    if [ ! -d $$dir ]; then \
-	        mkdir -p $$dir && cp -r rtl tb $$dir || exit 1; \
-	        if [ -n "$$patch" ]; then \
-	            patch -s -p1 --fuzz=0 --no-backup-if-mismatch -d $$dir < $(BENCH_PERIOD_CASES)/$$patch || \
-	                { echo "bench-period-cases: $$patch no longer applies"; exit 1; }; \
-	        fi; \
-	        { echo "-v $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"; \
-	          printf "$$dir/%s\n" $(filter-out rtl/thermal_droop_sensor.sv,$(call design_files,fisher_dir)) \
-	            tb/models/fakeram_256x64.sv tb/models/fakeram7_256x32.sv tb/models/fakeregfile_128x64.sv \
-	            tb/models/sensor_model_pkg.sv tb/models/thermal_droop_sensor_model.sv \
-	            tb/ref_model_pkg.sv tb/fisher_dir_tb.sv; } > $$dir/sim.f; \
-	    fi; \
-	    log=$(BENCH_PERIOD)/$$name.log; status=0; \
-	    $(call run_bench_once,$$dir,$$log,$$plusargs) || status=$$?; \
-	    last=$$(tail -n 1 $$log); \
-	    if [ $$status -ne 0 ]; then \
-	        echo "bench-period-cases: $$name: the simulator exited $$status"; tail -n 3 $$log.err; failed="$$failed $$name"; \
-	    elif [ -z "$$message" ]; then \
-	        if [ "$$last" = "BENCH PASS" ]; then echo "bench-period-cases: $$name: $$plusargs passes"; \
-	        else echo "bench-period-cases: $$name: $$plusargs fails, expected to pass"; grep -m 3 '^ERROR' $$log; \
-	            failed="$$failed $$name"; fi; \
-	    elif [ "$${last%% *}" = BENCH ] && [ "$$last" != "BENCH PASS" ] && grep '^ERROR ' $$log | grep -m 1 -F "$$message"; then \
-	        echo "bench-period-cases: $$name: $$plusargs fails as expected"; \
-	    else \
-	        echo "bench-period-cases: $$name: $$plusargs does not fail with '$$message'"; tail -n 3 $$log; \
-	        failed="$$failed $$name"; \
-	    fi; \
-	done < $(BENCH_PERIOD)/cases.txt; \
-	if [ -n "$$failed" ]; then echo "bench-period-cases: wrong outcome in$$failed"; exit 1; fi; \
-	echo "bench-period-cases: every case passed or failed as listed"

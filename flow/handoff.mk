@@ -8,10 +8,15 @@ HANDOFF_BANK := $(HANDOFF_DIR)/dir_bank
 HANDOFF_TOP := $(HANDOFF_DIR)/fisher_dir
 HANDOFF_SENSOR := $(HANDOFF_DIR)/thermal_droop_sensor
 
-STAMP = python3 scripts/handoff_stamp.py file --run '$(HANDOFF_RUN)' $(HANDOFF_GRADE_NOTE) $(HANDOFF_SPARES_NOTE)
-HANDOFF_GRADE_NOTE = $(if $(GRADE),--note 'view of the $(GRADE) speed grade: release 1.1'\''s function built again from synthesis at its own core clock')
+STAMP = python3 scripts/handoff_stamp.py file --run '$(HANDOFF_RUN)' $(HANDOFF_GRADE_NOTE) $(HANDOFF_SPARES_NOTE) \
+    $(HANDOFF_NOTES)
+HANDOFF_GRADE_NOTE = $(if $(GRADE),--note 'view of the $(GRADE) speed grade: the function of ECO 1 and ECO 2 built again from synthesis at its own core clock')
 HANDOFF_SPARES_NOTE = $(if $(SPARES),--note 'view of the spare base: release 1.0.1'\''s function built again with spare groups at both levels')
 MANIFEST = python3 scripts/handoff_stamp.py manifest --run '$(HANDOFF_RUN)'
+# Notes of a variant's own, such as ECO 2's, and the bank that its top's
+# scan chains pass through
+HANDOFF_NOTES ?=
+HANDOFF_TOP_BANK ?= $(BANK)
 upper_corner = $(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(1))))
 level_sdcs = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(BUILD)/$(1)/views/$(1)_$(mode)_$(corner).sdc))
 
@@ -98,17 +103,17 @@ $(call level_sdcs,fisher_dir): $(TOP)/views/fisher_dir_%.sdc: $(TOP)/views/fishe
 # Top set
 # A corner whose extraction was refused gets no SPEF, and the check fails on it.
 handoff-fisher_dir: $(TOP)/views/fisher_dir_ss.lib $(call level_sdcs,fisher_dir) $(TOP)/final.gds \
-    $(BANK)/final.def scripts/scan_chains.py
+    $(HANDOFF_TOP_BANK)/final.def scripts/scan_chains.py
 	@rm -rf $(HANDOFF_TOP)
 	@mkdir -p $(HANDOFF_TOP)
 	@$(STAMP) --title 'GDS of fisher_dir with the four dir_bank copies merged, SRAM and sensor cells left empty' \
 	    --source $(TOP)/final.gds --out $(HANDOFF_TOP)/fisher_dir.gds
 	@$(STAMP) --title 'final netlist of fisher_dir with its scan chains stitched, dir_bank as a cell' \
 	    --source $(TOP)/final.v --out $(HANDOFF_TOP)/fisher_dir.v
-	python3 scripts/scan_chains.py --top fisher_dir --netlist $(TOP)/final.v --netlist $(BANK)/final.v \
+	python3 scripts/scan_chains.py --top fisher_dir --netlist $(TOP)/final.v --netlist $(HANDOFF_TOP_BANK)/final.v \
 	    --out $(TOP)/views/fisher_dir_scan.csv
 	@$(STAMP) --title 'scan chains of fisher_dir through its four dir_bank copies, traced from both final netlists' \
-	    --source $(TOP)/views/fisher_dir_scan.csv --also $(TOP)/final.v --also $(BANK)/final.v \
+	    --source $(TOP)/views/fisher_dir_scan.csv --also $(TOP)/final.v --also $(HANDOFF_TOP_BANK)/final.v \
 	    --out $(HANDOFF_TOP)/fisher_dir_scan.csv
 	@$(STAMP) --title 'LEF abstract of fisher_dir' --source $(TOP)/views/fisher_dir.lef --also $(TOP)/final.def \
 	    --out $(HANDOFF_TOP)/fisher_dir.lef

@@ -185,6 +185,20 @@ module fisher_dir_tb;
   bit [3:0] pass_delay_ok = 4'b1111;
   longint pass_checks = 0;
 
+  // Requests and messages of one watched line, in port order
+  typedef struct {
+    bit [2:0] kind;
+    bit [5:0] core;
+    longint at_edge;
+    longint serial;
+  } port_event_t;
+
+  bit watching = 1'b0;
+  bit [36:0] watched_line;
+  port_event_t watched_requests [$];
+  port_event_t watched_messages [$];
+  longint credit_edges [longint];
+
   function automatic int pick(int low, int high);
     if (high <= low) return low;
     return low + int'($urandom_range(high - low));
@@ -505,6 +519,7 @@ module fisher_dir_tb;
         req_credits++;
         req_credits_returned++;
         last_req_credit_edge = now - 1;
+        if (watching) credit_edges[req_credits_returned] = now - 1;
         if (req_credits_returned - requests_sent > 128) begin
           model.fail($sformatf("slice returned %0d request credits for %0d requests: more than 128 outstanding",
                                req_credits_returned, requests_sent));
@@ -550,6 +565,9 @@ module fisher_dir_tb;
         model.observe(m, now - 1);
         schedule_acks(m);
         if (is_followed(m.line)) core_receive(m);
+        if (watching && m.line[41:5] == watched_line) begin
+          watched_messages.push_back('{m.kind, m.requester, now - 1, messages_received});
+        end
         if (hold_egress) held_entries++;
         else free_edges.push_back(now + pick(free_delay_min, free_delay_max));
       end
@@ -609,6 +627,9 @@ module fisher_dir_tb;
           r.accept_edge = now + 1;
           r.timed = o.timed;
           model.accept(r);
+          if (watching && r.line[41:5] == watched_line) begin
+            watched_requests.push_back('{3'(r.opcode), r.requester, r.accept_edge, requests_sent});
+          end
         end
       end
       if (!sent) begin
@@ -2890,6 +2911,285 @@ module fisher_dir_tb;
     check_counters("random");
   endtask
 
+  // Completion of a finished transaction under a stream of forwards to other lines
+  localparam int COMPLETION_BOUND = 140;  // the specification's completion bound, in core cycles
+  localparam int GRANT_LIMIT = 300;  // the bound, then the result buffer and egress queue at one message a cycle
+  localparam int STREAM_CYCLES = 4000;
+  localparam int PROBE_GAP = 8;
+
+  // Forwarded GetS transactions whose acknowledgment the slice has taken
+  function automatic int forwards_taken();
+    int total = 0;
+    foreach (model.txns[i]) begin
+      if (!model.txns[i].completion && !model.txns[i].recall && model.txns[i].taken_edge >= 0) total++;
+    end
+    return total;
+  endfunction
+
+  task automatic test_completion_bound();
+    bit [41:0] lines [256];
+    bit [63:0] line_holders [256];
+    bit [41:0] x = line_at(1, 40, 3400);
+    transaction held;
+    longint stream_start;
+    longint last_edge = -1;
+    longint grant_edge = -1;
+    longint busy_exit = -1;
+    int grant_position = -1;
+    int putack_probe = -1;
+    int putack_position = -1;
+    int late_accepted = 0;
+    int late_exits = 0;
+    int probes_answered = 0;
+    int retries = 0;
+    int longest_wait = 0;
+    int next = 20;
+    int forwards_before;
+    bit streaming = 1'b1;
+    bit grant_late = 1'b0;
+
+    start_up();
+
+    // Acknowledge each forward 1 to 5 cycles after the mesh takes it
+    // The mesh adds two cycles to the drawn delay for a forward's data.
+    ack_delay_min = -2;
+    ack_delay_max = 2;
+
+    // Own 256 lines, one per set and bank in sets 128 to 191, and line X elsewhere
+    $display("[%0d] completion_bound: making 256 lines and line X exclusive", now);
+    for (int i = 0; i < 256; i++) begin
+      lines[i] = line_at(i % 4, 128 + i / 4, 3100 + i);
+      line_holders[i] = 64'd1 << (i % 64);
+      send(REQ_GETX, 6'(i % 64), lines[i]);
+    end
+    send(REQ_GETX, 6'd5, x);
+    wait_idle();
+
+    // Forward twenty lines and line X with their acknowledgments held
+    hold_acks = 1'b1;
+    for (int i = 0; i < 20; i++) begin
+      send(REQ_GETS, 6'((i + 40) % 64), lines[i]);
+      line_holders[i][(i + 40) % 64] = 1'b1;
+    end
+    wait_for_messages(20, 2000);
+    send(REQ_GETX, 6'd7, x);
+    wait_for_messages(1, 500);
+    cycles(50);
+    foreach (model.txns[i]) begin
+      if (model.txns[i].line[41:5] == x[41:5] && model.txns[i].requester == 6'd7) held = model.txns[i];
+    end
+    if (held == null) begin
+      model.fail("completion bound: the GetX from core 7 to line X opened no transaction");
+      hold_acks = 1'b0;
+      wait_idle();
+      return;
+    end
+    $display("[%0d] completion_bound: 20 forwards and FwdGetX to core 5 (transaction %0d, count %0d) held", now,
+             held.number, held.count);
+    if (held.count != 1) begin
+      model.fail($sformatf("completion bound: transaction %0d has count %0d, expected 1", held.number, held.count));
+    end
+
+    // Release the acknowledgments and start the stream and the probes of line X
+    watched_line = x[41:5];
+    watched_requests.delete();
+    watched_messages.delete();
+    credit_edges.delete();
+    watching = 1'b1;
+    stream_start = now;
+    forwards_before = forwards_taken();
+    hold_acks = 1'b0;
+    $display("[%0d] completion_bound: acknowledgments released, GetS stream and PutM probes from core 9 start", now);
+    fork
+      begin
+        for (int cycle = 0; cycle < STREAM_CYCLES; cycle++) begin
+          if (cycle % PROBE_GAP == 0) send(REQ_PUTM, 6'd9, x);
+          while (send_queue.size() < 2) begin
+            bit [5:0] core = 6'((next + 40) % 64);
+            for (int k = 0; k < 64 && line_holders[next][core]; k++) core++;
+            line_holders[next][core] = 1'b1;
+            send(REQ_GETS, core, lines[next]);
+            next = (next + 1) % 256;
+          end
+          cycles(1);
+        end
+        $display("[%0d] completion_bound: stream stopped, draining", now);
+        wait_idle(60, 100000);
+        streaming = 1'b0;
+      end
+      begin
+        int seen = 0;
+        int probe = 0;
+        forever begin
+          if (last_edge < 0 && held.acks_sent >= held.count) last_edge = held.last_ack_edge;
+
+          // Pair each answer to core 9 with its probe, in acceptance order
+          while (seen < watched_messages.size()) begin
+            port_event_t m = watched_messages[seen];
+            if (m.kind == MSG_GRANT_M && m.core == 6'd7 && grant_edge < 0) begin
+              grant_edge = m.at_edge;
+              grant_position = seen;
+              $display("[%0d] completion_bound: GrantM to core 7 left %0d cycles after the last acknowledgment", now,
+                       grant_edge - last_edge);
+            end else if (m.core == 6'd9 && (m.kind == MSG_RETRY || m.kind == MSG_PUT_ACK)) begin
+              while (probe < watched_requests.size() &&
+                     !(watched_requests[probe].kind == 3'(REQ_PUTM) && watched_requests[probe].core == 6'd9)) probe++;
+              if (probe >= watched_requests.size()) begin
+                model.fail($sformatf("completion bound: %s to core 9 for line X without a probe",
+                                     message_name(m.kind)));
+              end else begin
+                port_event_t r = watched_requests[probe];
+                longint queue_exit = -1;
+                if (credit_edges.exists(128 + r.serial)) queue_exit = credit_edges[128 + r.serial];
+                else model.fail($sformatf("completion bound: no request credit for the probe accepted at %0d",
+                                          r.at_edge));
+                probes_answered++;
+                if (m.at_edge - r.at_edge > longest_wait) longest_wait = int'(m.at_edge - r.at_edge);
+
+                // A probe answered Retry saw the line busy at its lookup, which follows its acceptance
+                // and its exit from the request queue. The exit is the credit that the probe's place
+                // in the request order returns.
+                if (m.kind == MSG_RETRY) begin
+                  retries++;
+                  if (queue_exit > busy_exit) busy_exit = queue_exit;
+                  if (last_edge >= 0 && r.at_edge - last_edge >= COMPLETION_BOUND) begin
+                    if (late_accepted == 0) begin
+                      model.fail($sformatf({"completion bound: PutM probe accepted %0d cycles after the last ",
+                                            "acknowledgment of transaction %0d answered Retry, bound %0d"},
+                                           r.at_edge - last_edge, held.number, COMPLETION_BOUND));
+                    end
+                    late_accepted++;
+                  end
+                  if (last_edge >= 0 && queue_exit >= 0 && queue_exit - last_edge >= COMPLETION_BOUND) begin
+                    if (late_exits == 0) begin
+                      model.fail($sformatf({"completion bound: PutM probe left the request queue %0d cycles after ",
+                                            "the last acknowledgment of transaction %0d and was answered Retry, ",
+                                            "bound %0d"}, queue_exit - last_edge, held.number, COMPLETION_BOUND));
+                    end
+                    late_exits++;
+                  end
+                end else if (putack_probe < 0) begin
+                  putack_probe = probe;
+                  putack_position = seen;
+                  $display("[%0d] completion_bound: first PutAck sent %0d cycles after the last acknowledgment, %s %0d",
+                           now, m.at_edge - last_edge, "to a probe accepted", r.at_edge - last_edge);
+                  if (grant_position < 0) begin
+                    model.fail("completion bound: PutAck to core 9 for line X before the GrantM to core 7");
+                  end
+                end
+                probe++;
+              end
+            end
+            seen++;
+          end
+
+          // Check the GrantM against its limit
+          if (!grant_late && last_edge >= 0 &&
+              ((grant_edge < 0 && now - 1 - last_edge > GRANT_LIMIT) || grant_edge - last_edge > GRANT_LIMIT)) begin
+            grant_late = 1'b1;
+            model.fail($sformatf({"completion bound: no GrantM to core 7 within %0d cycles of the last ",
+                                  "acknowledgment of transaction %0d"}, GRANT_LIMIT, held.number));
+          end
+          if ((now - stream_start) % 500 == 0) begin
+            $display("[%0d] completion_bound: %0d forwards acknowledged, %0d probes answered (%0d Retry), %s", now,
+                     forwards_taken() - forwards_before, probes_answered, retries,
+                     (grant_edge >= 0) ? $sformatf("GrantM left %0d cycles after the last acknowledgment",
+                                                   grant_edge - last_edge)
+                                       : $sformatf("transaction %0d waiting", held.number));
+          end
+          if (!streaming) break;
+          cycles(1);
+        end
+      end
+    join
+    watching = 1'b0;
+
+    // Report the measured waits
+    $display("FIGURE completion_bound_forwards %0d", forwards_taken() - forwards_before);
+    $display("FIGURE completion_bound_grant_cycles %0d", grant_edge - last_edge);
+    $display("FIGURE completion_bound_busy_exit_cycles %0d", busy_exit - last_edge);
+    if (putack_probe >= 0) begin
+      $display("FIGURE completion_bound_putack_accepted_cycles %0d",
+               watched_requests[putack_probe].at_edge - last_edge);
+      $display("FIGURE completion_bound_putack_sent_cycles %0d", watched_messages[putack_position].at_edge - last_edge);
+    end else begin
+      model.fail("completion bound: no probe of line X was answered PutAck");
+    end
+    $display("FIGURE completion_bound_probe_wait_cycles %0d", longest_wait);
+    $display("[%0d] completion_bound: %0d probes answered, %0d Retry, %0d of them accepted late and %0d %s", now,
+             probes_answered, retries, late_accepted, late_exits, "out of the request queue late");
+    probe_all(6'd62);
+    model.check_consistency();
+    check_counters("completion_bound");
+  endtask
+
+  // Request rate of GetS hits under three orders of the bank bits
+  localparam int SPREAD_SETTLE = 400;
+  localparam int SPREAD_WINDOW = 3000;
+
+  task automatic test_bank_spread();
+    bit [41:0] resident [4][$];
+    bit [41:0] lines [$];
+    bit [5:0] holders [$];
+    string patterns [3] = '{"in_turn", "shuffled", "random"};
+    longint accepted [$];
+
+    start_up();
+    $display("[%0d] bank_spread: setting up resident shared lines", now);
+    for (int b = 0; b < 4; b++) begin
+      for (int k = 0; k < 16; k++) begin
+        resident[b].push_back(line_at(b, k * 13 + 1, 200 + k));
+        lines.push_back(resident[b][k]);
+      end
+    end
+    holders = {6'd1, 6'd2};
+    make_shared(lines, holders);
+
+    foreach (patterns[p]) begin
+      int figure;
+      int worst = 1000;
+      int repeats = 0;
+      int previous = -1;
+
+      // Queue enough requests to cover the settling time and the window
+      for (int g = 0; g < (SPREAD_SETTLE + SPREAD_WINDOW + 400) / 4; g++) begin
+        int order [4] = '{0, 1, 2, 3};
+        if (p == 1) order.shuffle();
+        for (int k = 0; k < 4; k++) begin
+          int bank = (p == 2) ? pick(0, 3) : order[k];
+          bit [41:0] line = resident[bank][$urandom_range(15)];
+          line[4:0] = 5'($urandom);
+          send(REQ_GETS, 6'(pick(0, 15)), line);
+          if (bank == previous) repeats++;
+          previous = bank;
+        end
+      end
+      $display("[%0d] bank_spread: %s banks, %0d requests queued, %0d of them to the bank of the one before", now,
+               patterns[p], send_queue.size(), repeats);
+
+      // Count the requests accepted in every cycle of the window
+      cycles(SPREAD_SETTLE);
+      accepted.delete();
+      for (int c = 0; c <= SPREAD_WINDOW; c++) begin
+        accepted.push_back(accepted_total);
+        if (c < SPREAD_WINDOW) cycles(1);
+      end
+      if (send_queue.size() == 0) model.fail($sformatf("bank_spread: %s: requests ran out in the window", patterns[p]));
+      figure = int'((accepted[SPREAD_WINDOW] - accepted[0]) * 1000 / SPREAD_WINDOW);
+      for (int c = 0; c + 1000 <= SPREAD_WINDOW; c++) begin
+        if (accepted[c + 1000] - accepted[c] < worst) worst = int'(accepted[c + 1000] - accepted[c]);
+      end
+      $display("FIGURE spread_%s_requests_per_kcycle %0d", patterns[p], figure);
+      $display("FIGURE spread_%s_worst_kcycle %0d", patterns[p], worst);
+      if (p < 2 && figure < 990) begin
+        model.fail($sformatf("bank_spread: %s request rate %0d per 1000 cycles, goal 990", patterns[p], figure));
+      end
+      wait_idle();
+    end
+    model.check_consistency();
+    check_counters("bank_spread");
+  endtask
+
   // Run the selected test
 
   initial begin
@@ -2904,6 +3204,8 @@ module fisher_dir_tb;
       "recall": test_recall();
       "backpressure": test_backpressure();
       "errors": test_errors();
+      "completion_bound": test_completion_bound();
+      "bank_spread": test_bank_spread();
       "protocol": test_protocol();
       "random": test_random();
       "fill": test_fill();

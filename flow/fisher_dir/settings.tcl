@@ -67,6 +67,13 @@ set pin_track_offset 0.012
 set spine_pin_layers {M5 M7}
 set side_pin_layers {M4 M6}
 
+# A part that drops into the release's place takes the pass-through pins of
+# the release's routed top, which make names, because the pin placer would
+# spread them by the part's own netlist.
+if {[info exists ::env(RELEASE_TOP_DEF)] && $::env(RELEASE_TOP_DEF) ne ""} {
+    set kept_pins_def $::env(RELEASE_TOP_DEF)
+}
+
 # Routing
 set min_routing_layer M2
 set max_routing_layer M7

@@ -8,12 +8,6 @@
 # 310 ps on hold buffers, so setup repair aims for 20 ps.
 set setup_margin 20
 
-# Pins
-# The grade drops into the release's place. The pin placer would spread the
-# pass-through pins by the grade's own netlist, so they are taken from the
-# release's routed top, which make names.
-set kept_pins_def $::env(RELEASE_TOP_DEF)
-
 # Clock tree
 # The grade bank's port registers spread over 27 ps at SS (18 ps in the
 # release), and aimed at the core registers' mean they arrived up to 30.9 ps

@@ -20,8 +20,3 @@ set spare_spread 3.0
 # control logic.
 set spare_points {{138.8 68.85}}
 set spare_clock clk
-
-# Pins
-# The spare base drops into the release's place, so it takes the release's
-# pass-through pins.
-set kept_pins_def $::env(RELEASE_TOP_DEF)
