@@ -103,8 +103,9 @@ that caused the message, so a slice needs no programmed number.
 
 A request is accepted in the cycle in which ``req_valid`` is sampled high.
 The slice never drops an accepted request with opcode 0 to 2. A request with
-the reserved opcode is dropped, counted in ``DROP_REQUEST``, and its credit is
-returned.
+the reserved opcode is dropped at the port, ahead of the request queue, and
+counted in ``DROP_REQUEST``. Its credit is returned however many requests the
+queue holds.
 
 Acknowledgment port
 -------------------
@@ -121,7 +122,7 @@ Acknowledgment port
    * - ``ack_data[15:0]``
      - in
      - Bits 4:0 transaction number, bits 10:5 responding core, bits 15:11
-       reserved.
+       reserved and ignored.
    * - ``ack_credit``
      - out
      - One acknowledgment credit returned in this cycle.
@@ -218,8 +219,11 @@ The mesh's port logic toward the slice must be reset with ``rst_n``. After
 reset it sends nothing until it receives credits, and it returns its egress
 credits only after it has seen the first ``req_credit`` pulse. The slice
 ignores ``egr_credit`` until it has returned its first request credit, so
-credits returned into a reset are not counted. An egress credit that would
-take the slice's counter past 64 is dropped and counted in ``DROP_CREDIT``.
+credits returned into a reset are not counted. The slice counts a message at
+the edge that raises ``egr_valid`` for it, and a credit one edge after the
+edge that samples ``egr_credit`` high. A credit that finds the count at 64
+with no message counted at the same edge is dropped and counted in
+``DROP_CREDIT``.
 
 Protocol
 --------
@@ -227,9 +231,10 @@ Protocol
 Entries and states
 ~~~~~~~~~~~~~~~~~~
 
-Each bank holds 256 sets of eight ways. An entry holds the line's tag, a state
-(I, S, EM or O), a busy mark, the owner, and the sharer field. The sharer field
-lists every holder of the line, the owner included. It has two formats:
+Each bank holds 256 sets of ``WAYS`` ways (6 to 8, default 8). An entry holds
+the line's tag, a state (I, S, EM or O), a busy mark, the owner, and the
+sharer field. The sharer field lists every holder of the line, the owner
+included. It has two formats:
 
 - exact (format 0): a 16-bit vector of the cores of one quadrant (cores
   ``16q`` to ``16q+15``) with the quadrant number ``q``;
@@ -337,9 +342,12 @@ cluster entry keeps only R's cluster bit.
 A miss allocates the lowest-numbered free way (state I and correctable). With
 no free way, the victim is the pseudo-LRU way if it is not busy and
 correctable, and otherwise the lowest-numbered way that is not busy and is
-correctable. A GetS or GetX that writes an entry updates the set's pseudo-LRU
-bits to point away from that way; PutM, Retry, recalls, unblocks and
-maintenance leave them as the lookup read them (see `Errors`_).
+correctable. Allocation and victims are taken among ways 0 to ``WAYS`` - 1.
+A pseudo-LRU walk that ends at a way at or above ``WAYS`` names no victim, so
+the lowest-numbered way that is not busy and is correctable is taken. A GetS
+or GetX that writes an entry updates the set's pseudo-LRU bits to point away
+from that way; PutM, Retry, recalls, unblocks and maintenance leave them as
+the lookup read them (see `Errors`_).
 
 The pseudo-LRU word of a set holds seven tree bits: b0 chooses between ways 0
 to 3 and 4 to 7, b1 and b2 between the pairs of each half, and b3 to b6
@@ -429,6 +437,10 @@ Where requests meet
      - ``egr_valid`` stays low
    * - Acknowledgment for a free entry
      - dropped, counted in ``DROP_ACK``
+   * - ``MAINT`` write and lookups of its set
+     - a lookup accepted before the APB access completes may be processed
+       before or after the write; a request accepted after it completes sees
+       the write
    * - Uncorrectable way
      - see `Errors`_
    * - Request in the first cycle after its credit, after ``rst_n``
@@ -441,10 +453,14 @@ Latency and throughput
 
 Without contention, the first message of a request leaves 9 cycles after the
 request is accepted; the bound is 15. The slice sustains one request per cycle
-when addresses spread over the banks, and one acknowledgment per cycle. One
-issue per cycle is shared by lookups and unblocks, and one message per cycle
-leaves the slice, so r requests and u completed transactions per cycle keep
-r + u at most 1.
+when the requests take the banks in turn, or when each group of four
+consecutive requests addresses the four banks in any order, and one
+acknowledgment per cycle. With uniformly random bank bits it takes about 930
+requests per kilocycle of GetS hits, and 873 in the worst kilocycle, because
+a bank whose queue of four in steering is full holds up the requests behind
+it (``test=bank_spread``, run bank-spread-1). One issue per cycle is
+shared by lookups and unblocks, and one message per cycle leaves the slice, so
+r requests and u completed transactions per cycle keep r + u at most 1.
 
 Errors
 ------
@@ -459,12 +475,15 @@ An uncorrectable entry is never written by traffic. Every lookup of its set
 counts it again in ``ERR_UNCORRECTABLE``, records bank, set and way in
 ``ERR_LAST``, and sets ``IRQ_STATUS[0]``. While the set holds an uncorrectable
 way, a GetS or GetX that misses gets a Retry, a PutM that misses gets a PutAck,
-and hits on other ways proceed. Software frees the way with a ``MAINT`` write,
-after it has flushed the set's lines from every cache. An uncorrectable
-pseudo-LRU word is read as all zeros, and every lookup that reads it counts
-it again in ``ERR_LRU``. A lookup that writes an entry writes the word with
-fresh check bits and the tree bits that it used, so after an uncorrectable
-read it writes zeros, updated only where a GetS or GetX allocates or hits.
+and hits on other ways proceed. An unblock or a recall's free leaves an
+uncorrectable way as it is. Software frees the way with a ``MAINT`` write,
+after it has flushed the set's lines from every cache. With several
+uncorrectable ways in a set, ``ERR_LAST`` names the lowest-numbered. An
+uncorrectable pseudo-LRU word is read as all zeros, and every lookup that
+reads it counts it again in ``ERR_LRU``. A lookup that writes an entry writes
+the word with fresh check bits and the tree bits that it used, so after an
+uncorrectable read it writes zeros, updated only where a GetS or GetX
+allocates or hits.
 
 Write-back of corrected entries
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -535,7 +554,10 @@ the write clears ``arm``. A write-back is never injected, and a lookup that
 writes nothing leaves ``arm`` set. A lookup of the same set issued two cycles
 later sees the written entry without the injected error. Later lookups see the
 error. With ECO 1 the first of them counts it and removes it. In release 1.0.1
-each of them counts it until the way is written back or rewritten.
+each of them counts it until the way is written back or rewritten. An
+``INJ_MASK`` of three or more bits can be read as a correctable or error-free
+entry with other contents (another tag, state or holders), and the slice's
+behaviour is then not specified.
 
 Registers
 ---------
@@ -545,7 +567,8 @@ APB is AMBA 3 APB with wait states. The slave is selected by ``apb_psel``;
 that needs the core domain completes with ``apb_pslverr`` high and no effect
 while the core domain is in reset. An access to an unmapped address completes
 with ``apb_pslverr`` high, reads zero and has no effect. Writes to read-only
-registers are ignored without an error.
+registers are ignored without an error. Register bits that are not listed
+read as zero, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -631,8 +654,9 @@ registers are ignored without an error.
      - ``MAINT``
      - WO
      - 
-     - bits 2:0 way, 10:3 set, 12:11 bank; writes the way as invalid; the
-       access completes once the bank has taken the operation; reads zero
+     - bits 2:0 way, 10:3 set, 12:11 bank; writes the way as invalid; a way
+       at or above ``WAYS`` has no effect; the access completes once the bank
+       has taken the operation; reads zero
    * - 0x050
      - ``SENSOR_INTERVAL``
      - RW

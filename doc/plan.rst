@@ -150,6 +150,96 @@ After reset the bank's sweep writes every way and the LRU word of one set
 every second cycle (512 cycles), and ``ready`` rises four cycles after the last
 write, so the issue rule holds across the sweep's end.
 
+The bank's ports are below, with what a testbench of the partition needs.
+Every input except the scan ports goes straight to a register, and every
+output except ``scan_out`` comes from one. An operation is taken at edge 2 of the table
+above and its result leaves at edge 6. The result outputs are zero while
+``res_valid`` is low.
+
+.. list-table:: Bank ports
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``, ``rst_n``
+     - in
+     - core clock and the top's synchronized core reset
+   * - ``op_valid``
+     - in
+     - an operation, under the issue rule above
+   * - ``op_kind[1:0]``
+     - in
+     - 0 lookup, 1 unblock, 2 free after a recall, 3 ``MAINT`` write
+   * - ``op_opcode[1:0]``, ``op_requester[5:0]``
+     - in
+     - lookup: the request's opcode (0 GetS, 1 GetX, 2 PutM) and requester;
+       not used by the other kinds
+   * - ``op_set[7:0]``
+     - in
+     - the set, for every kind
+   * - ``op_tag[26:0]``
+     - in
+     - lookup: the request's tag; unblock: the line's tag; free: the
+       victim's tag. An unblock or a free finds its way by this tag and
+       writes only a busy way that matches it.
+   * - ``op_way[2:0]``
+     - in
+     - ``MAINT``: the way written as invalid, whatever its tag; a way at or
+       above ``WAYS`` writes nothing; not used by the other kinds
+   * - ``inj_arm``, ``inj_mask[63:0]``
+     - in
+     - error injection, sampled at every edge
+   * - ``inj_taken``
+     - out
+     - high for one cycle from the edge that writes an injected entry
+   * - ``res_valid``
+     - out
+     - high for one cycle at edge 6 of every operation
+   * - ``res_action[3:0]``
+     - out
+     - lookup: 1 GrantS, 2 GrantE, 3 GrantM, 4 FwdGetS, 5 FwdGetX, 6 FwdGetX
+       then Inv, 7 Inv then GrantE, 8 Inv then GrantM, 9 recall, 10 Retry,
+       11 PutAck; 0 for the other kinds
+   * - ``res_owner[5:0]``, ``res_format``, ``res_sharers[17:0]``
+     - out
+     - lookup: the owner, format and sharer field of the hit way as the
+       lookup read it, before its update; the victim's for a recall; zero on
+       a miss. They carry no meaning for the other kinds.
+   * - ``res_victim_tag[26:0]``
+     - out
+     - the victim's tag for a recall, zero otherwise
+   * - ``res_err_corrected``
+     - out
+     - the lookup corrected at least one way
+   * - ``res_err_uncorrectable``, ``res_err_way[2:0]``
+     - out
+     - the lookup found at least one uncorrectable way, and the
+       lowest-numbered of them (0 with none)
+   * - ``res_err_lru``
+     - out
+     - the lookup read an uncorrectable pseudo-LRU word
+   * - ``ready``
+     - out
+     - high from four cycles after the sweep's last write
+   * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, in, out
+     - four chains, stitched after placement; the RTL drives ``scan_out`` low
+
+The error outputs are zero for an unblock, a free and a ``MAINT`` write.
+When the operation issued two cycles before a lookup has the same set, the
+lookup takes the way and the pseudo-LRU word that this operation wrote from
+the bypass register and raises no error flag for them. It also leaves out of
+``res_err_corrected`` each way that this operation wrote back, and uses its
+own corrected copy of that way.
+
+A lookup that writes an entry injects an error when the ``inj_arm`` sampled
+at edge 5 is high. It writes its codeword XOR the ``inj_mask`` sampled at
+that edge at edge 6, four edges after its input register, and ``inj_taken``
+rises at the same edge. The bank then injects nothing more until it has
+sampled ``inj_arm`` low. Write-backs, unblocks, frees and ``MAINT`` writes
+are never injected.
+
 Top units and flow control
 --------------------------
 

@@ -256,11 +256,6 @@ None of these is a failure.
   the first 100, 2,232 over 2,000). The model still branches on every way
   that a grant may have taken, since keeping a placement open would need a
   symbolic pseudo-LRU word (model-states-1).
-- The reset_core run fails its check of STATUS across the end of the
-  banks' sweep with the core clock at 1.0 ns, because the trials' timing
-  assumes 1.25 ns. The sign-off runs the bench at 1.25 ns, the grade's
-  included, so no sign-off run exercises the slice's function at a 1.0 ns
-  core clock except the power workload (model-states-1).
 
 Release 1.2
 -----------

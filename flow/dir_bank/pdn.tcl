@@ -6,11 +6,10 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Rails on M1 and M2, straps on M5 and M6
-# The top joins the M6 straps from its M7 straps, 10 um apart for each
-# rail, so the M6 straps take the widest width of the layer to carry the
-# SRAM current between those crossings. The offset puts a strap of each net
-# above the top row of ways, where the SRAM grids leave the core's M5
-# straps short.
+# The top's M7 straps cross the bank 0.96 um apart, VDD and VSS in turn,
+# and join the M6 straps of their own net at each crossing. The offset puts
+# a strap of each net above the top row of ways, where the SRAM grids leave
+# the core's M5 straps short.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
