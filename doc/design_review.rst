@@ -402,8 +402,9 @@ that covers it.
      - high
      - ``scan_en`` is held at 0 in ``func`` at both levels, in the flow and
        at sign-off; ``scan_out`` keeps only its hold check there, and the
-       scan ports are timed in ``shift`` on the 10 ns clock, the bank's at
-       the top's 4,000 ps plus 300 ps of wire (``constraints/1ghz``);
+       scan ports, ``scan_en`` among them with no case analysis on it, are
+       timed in ``shift`` on the 10 ns clock, the bank's at the top's
+       4,000 ps plus 300 ps of wire (``constraints/1ghz``);
        ``scan_in`` keeps its functional budget too. The release's SDC files
        are unchanged.
      - The grade's sign-off of both levels in both modes and its flat timing

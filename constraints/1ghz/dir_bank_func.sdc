@@ -8,13 +8,15 @@ set_clock_uncertainty -setup 40 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Scan enable
-# Hold scan_en low in the flow and at sign-off. The slice has no at-speed
+# Hold scan_en low for functional sign-off. The slice has no at-speed
 # capture: scan_en changes only between shift and a capture on the 10 ns
 # shift clock, so it settles long before the capture edge and is timed in
-# shift only. The shift paths into the scan flops' SI pins stay timed here
-# too, since the flops' checks on SI do not depend on SE, so they get hold
-# repair with scan_en held. scan_in keeps the functional input budget.
-set_case_analysis 0 [get_ports scan_en]
+# shift. The flow leaves it free, so that its port is buffered and its paths
+# get hold repair, with a setup budget that stands for shift (below).
+# scan_in keeps the functional input budget.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 
 # Port drivers and loads
 # The block's timing views are written without drivers, because a view
@@ -45,6 +47,13 @@ set_input_delay {*}$outside -max 600 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 650 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# Give scan_en the whole core period in the flow. Its setup at the shift
+# clock is signed off in shift, and a 600 ps budget at 1,000 ps would only
+# steer repair toward a path that never runs at speed.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    set_input_delay {*}$outside -max 0 [get_ports scan_en]
+}
 
 # Scan outputs in the functional mode
 # The RTL drives scan_out low, so no functional value leaves through it,

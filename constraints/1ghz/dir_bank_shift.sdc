@@ -1,14 +1,17 @@
 # Directory bank, scan shift, 1.0 GHz grade
 # The release's constraints with the functional port budgets of the grade
-# and the scan ports at the top's budget plus the top's wire.
+# and the scan ports, scan_en among them, at the top's budget plus the top's
+# wire.
 
 # Shift clock
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 40 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Hold scan_en high for the whole mode
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable
+# scan_en is timed as a signal in this mode, with no case analysis on it, so
+# its tree to every scan flop and clock gate is timed, and both the shift
+# and the capture paths are timed on the 10 ns shift clock.
 
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -31,7 +34,7 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 # between a scan pin and a bank pin take up to 300 ps more.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set scan_inputs [get_ports {scan_in[*]}]
+set scan_inputs [get_ports {scan_en scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 600 $inputs

@@ -69,13 +69,17 @@ set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # Scan ports
-# Hold scan_en at 0. The slice has no at-speed capture: scan_en changes only
-# between shift and a capture on the 10 ns shift clock, so it settles long
-# before the capture edge and is timed in shift only. scan_in keeps the
-# south budget. The RTL drives scan_out low, so no functional value leaves
+# Hold scan_en at 0 for functional sign-off. The slice has no at-speed
+# capture: scan_en changes only between shift and a capture on the 10 ns
+# shift clock, so it settles long before the capture edge and is timed in
+# shift. The flow leaves it free, so that its port is buffered and its
+# paths get hold repair, with a setup budget that stands for shift (below).
+# scan_in keeps the south budget. The RTL drives scan_out low, so no functional value leaves
 # through it, and the chains' last flops reach it only in shift: its setup
 # is timed there, on the 10 ns clock, and its hold check stays here.
-set_case_analysis 0 [get_ports scan_en]
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set_case_analysis 0 [get_ports scan_en]
+}
 set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22]}]
 set_input_delay {*}$core_outside -max 500 $core_scan_inputs
@@ -87,6 +91,13 @@ set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[23]}]
 set_output_delay {*}$apb_outside -max 4000 [get_ports {scan_out[23]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[23]}]
 set_false_path -setup -to [get_ports {scan_out[*]}]
+
+# Give scan_en the whole core period in the flow. Its setup at the shift
+# clock is signed off in shift, and the south budget at 1,000 ps would only
+# steer repair toward a path that never runs at speed.
+if {![info exists ::env(SIGNOFF_MODE)]} {
+    set_input_delay {*}$core_outside -max 0 [get_ports scan_en]
+}
 
 # Asynchronous resets
 # Each reset is sampled by a two-flop synchronizer in its own domain. Bound

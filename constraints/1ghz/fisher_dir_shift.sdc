@@ -8,9 +8,13 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Shift enable
-# Hold scan_en at 1, so every chain shifts and functional capture is not timed.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable
+# scan_en is timed as a signal in this mode, with no case analysis on it, so
+# its tree to the top's scan flops and clock gates of both clocks is timed,
+# and both the shift and the capture paths are timed on the 10 ns shift
+# clocks. The banks' trees are timed in the bank's own shift mode, from the
+# bank pin at this budget plus the top's wire, and flat through all four
+# copies.
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -74,8 +78,8 @@ set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
-# Scan chains, 100 MHz on both clocks
-set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22]}]
+# Scan chains and scan_en, 100 MHz on both clocks
+set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22]}]
 set_input_delay {*}$core_outside -max 4000 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
@@ -106,3 +110,10 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# scan_en into the APB domain
+# scan_en is timed against clk, and its paths to the pclk registers would
+# fall under the crossing bound. It is no crossing: the tester drives it
+# against both shift clocks and holds it for whole shift periods, so bound
+# those paths by the 10 ns shift period instead.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]

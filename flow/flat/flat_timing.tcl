@@ -101,9 +101,10 @@ foreach pin [get_pins -quiet -of_objects [get_nets -of_objects [get_ports clk]] 
 set clock_tree [expr {$clock_loads <= 16}]
 set ::clock_tree_built $clock_tree
 
-# Read the mode's constraints, then the top's parasitics once more
-# A port load set after the parasitics is timed wrongly until they are read
-# again.
+# Read the mode's constraints as sign-off does, then the top's parasitics
+# once more. A port load set after the parasitics is timed wrongly until
+# they are read again.
+set ::env(SIGNOFF_MODE) $mode
 read_sdc $sdc_file
 if {$clock_tree} {
     set_propagated_clock [all_clocks]
