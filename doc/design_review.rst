@@ -219,10 +219,12 @@ protocol models.
        last, so a completion waits behind at most the 31 others (140 cycles
        after its last acknowledgment, interface specification, Requests).
      - ``test=backpressure`` (``completion_wait_cycles`` of 8); the pipeline
-       model's bounded wait; ``test=completion_bound`` (a GetX completion
-       under a full-rate stream of forwards to other lines, run by the
-       configurations with ECO 2, and failing on the tables of release
-       1.0.1 and ECO 1 in ``make eco2-bench-cases``).
+       model's bounded wait; the completion-bound case (a GetX completion
+       under a full-rate stream of forwards to other lines), after the
+       backpressure test in the configurations with ECO 2
+       (``test=backpressure +completion_bound``), and alone
+       (``test=completion_bound``) in ``make eco2-bench-cases``, which shows
+       it failing on the table of release 1.0.1 (completion-bound-1).
    * - S4
      - An owner's PutM to an uncorrectable entry is retried for ever, or the
        way is freed while the owner still holds the line.

@@ -1,12 +1,13 @@
-ECO 2: the slice test of the completion bound
+ECO 2: the completion-bound case after the backpressure test
 
 --- a/design.json
 +++ b/design.json
-@@ -82,6 +82,7 @@
+@@ -78,7 +78,7 @@
+       "+test=reset_core",
+       "+test=reset_apb",
+       "+test=recall",
+-      "+test=backpressure",
++      "+test=backpressure +completion_bound",
        "+test=fill",
        "+test=errors",
        "+test=protocol",
-+      "+test=completion_bound",
-       "+test=random +seed=1",
-       "+test=random +seed=2",
-       "+test=random +seed=3"

@@ -76,6 +76,7 @@ module fisher_dir_tb;
   // Read the test selection
   string test_name;
   int seed;
+  bit run_completion_bound;
   directory_model model;
 
   initial begin
@@ -83,6 +84,7 @@ module fisher_dir_tb;
     run_period_ns = period_ns;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    run_completion_bound = $test$plusargs("completion_bound");
     model = new();
     model.verbose = $test$plusargs("verbose");
   end
@@ -2926,7 +2928,8 @@ module fisher_dir_tb;
     return total;
   endfunction
 
-  task automatic test_completion_bound();
+  // Skip the start-up when the case follows another test, so it runs on that test's idle slice and lines
+  task automatic test_completion_bound(bit fresh_start = 1'b1);
     bit [41:0] lines [256];
     bit [63:0] line_holders [256];
     bit [41:0] x = line_at(1, 40, 3400);
@@ -2947,8 +2950,9 @@ module fisher_dir_tb;
     int forwards_before;
     bit streaming = 1'b1;
     bit grant_late = 1'b0;
+    int txns_before;
 
-    start_up();
+    if (fresh_start) start_up();
 
     // Acknowledge each forward 1 to 5 cycles after the mesh takes it
     // The mesh adds two cycles to the drawn delay for a forward's data.
@@ -2957,6 +2961,7 @@ module fisher_dir_tb;
 
     // Own 256 lines, one per set and bank in sets 128 to 191, and line X elsewhere
     $display("[%0d] completion_bound: making 256 lines and line X exclusive", now);
+    txns_before = model.txns.size();
     for (int i = 0; i < 256; i++) begin
       lines[i] = line_at(i % 4, 128 + i / 4, 3100 + i);
       line_holders[i] = 64'd1 << (i % 64);
@@ -2964,6 +2969,12 @@ module fisher_dir_tb;
     end
     send(REQ_GETX, 6'd5, x);
     wait_idle();
+
+    // Lines left by an earlier test can share these sets, and none of the GetX may need a recall
+    if (model.txns.size() != txns_before) begin
+      model.fail($sformatf("completion bound: making the lines exclusive opened %0d transactions",
+                           model.txns.size() - txns_before));
+    end
 
     // Forward twenty lines and line X with their acknowledgments held
     hold_acks = 1'b1;
@@ -3196,13 +3207,22 @@ module fisher_dir_tb;
     #0.5;
     $display("[0] test %s seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     void'($urandom(seed));
+    if (run_completion_bound && test_name != "backpressure") begin
+      model.fail($sformatf("+completion_bound runs only after +test=backpressure, not after %s", test_name));
+    end
     case (test_name)
       "workload": test_workload();
       "latency": test_latency();
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
       "recall": test_recall();
-      "backpressure": test_backpressure();
+      "backpressure": begin
+        test_backpressure();
+        if (run_completion_bound) begin
+          $display("[%0d] backpressure: done, completion_bound follows on the idle slice", now);
+          test_completion_bound(1'b0);
+        end
+      end
       "errors": test_errors();
       "completion_bound": test_completion_bound();
       "bank_spread": test_bank_spread();
