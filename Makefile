@@ -41,7 +41,7 @@ SDC_fisher_dir ?= $(SDC_DIR)/fisher_dir_func.sdc
 
 # Checks that make test runs, in order
 TEST_TARGETS := check-floorplan-cases test-check-floorplan-fisher_dir xcheck xcheck-cases scan-check-cases \
-    check-targets-cases handoff-check-cases compare-views-cases check-top-kept-cases place-dir_bank eqcheck-dir_bank check-floorplan-dir_bank \
+    check-targets-cases handoff-check-cases compare-views-cases place-dir_bank eqcheck-dir_bank check-floorplan-dir_bank \
     early-dir_bank early-synth-fisher_dir bench-ways model-limit-cases view-corners-cases merge-gds-cases check-bumps-cases
 
 include tools/tools.mk
@@ -257,9 +257,10 @@ early-dir_bank: $(BANK)/place.def
 
 # Function checks of each level: testbench, coverage and mutants
 FUNCTION_CHECKS := lock,design,bench,coverage,mutants
-.PHONY: function-dir_bank function-fisher_dir function-dir_bank_eco1 function-fisher_dir_eco1 check-targets-cases \
+.PHONY: function-dir_bank function-fisher_dir function-dir_bank_eco1 function-fisher_dir_eco1 function-fisher_dir_eco2 \
+        check-targets-cases \
         model-faults
-function-dir_bank function-fisher_dir function-dir_bank_eco1 function-fisher_dir_eco1: function-%:
+function-dir_bank function-fisher_dir function-dir_bank_eco1 function-fisher_dir_eco1 function-fisher_dir_eco2: function-%:
 	signoff run signoff/$*.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out $(BUILD)/ci/function-$*
 
 # Show that the target check rejects planted faults
@@ -274,11 +275,11 @@ model-faults:
 # The function checks of both levels run beside the layout checks.
 test:
 	@mkdir -p $(BUILD)/ci
-	@$(MAKE) --no-print-directory eco1-source > $(BUILD)/ci/eco1-source.log 2>&1 \
-	    || { cat $(BUILD)/ci/eco1-source.log; echo "test: eco1-source failed"; exit 1; }
+	@$(MAKE) --no-print-directory eco1-source eco2-source > $(BUILD)/ci/eco-source.log 2>&1 \
+	    || { cat $(BUILD)/ci/eco-source.log; echo "test: eco1-source or eco2-source failed"; exit 1; }
 	@$(MAKE) --no-print-directory function-fisher_dir > $(BUILD)/ci/function-fisher_dir.log 2>&1 & top=$$!; \
 	$(MAKE) --no-print-directory function-dir_bank > $(BUILD)/ci/function-dir_bank.log 2>&1 & bank=$$!; \
-	$(MAKE) --no-print-directory function-fisher_dir_eco1 > $(BUILD)/ci/function-fisher_dir_eco1.log 2>&1 & top_eco=$$!; \
+	$(MAKE) --no-print-directory function-fisher_dir_eco2 > $(BUILD)/ci/function-fisher_dir_eco2.log 2>&1 & top_eco=$$!; \
 	$(MAKE) --no-print-directory function-dir_bank_eco1 > $(BUILD)/ci/function-dir_bank_eco1.log 2>&1 & bank_eco=$$!; \
 	passed=0; failed=0; \
 	for target in $(TEST_TARGETS); do \
@@ -286,7 +287,7 @@ test:
 	    if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "test: $$target failed"; fi; \
 	done; \
-	for job in "fisher_dir $$top" "dir_bank $$bank" "fisher_dir_eco1 $$top_eco" "dir_bank_eco1 $$bank_eco"; do \
+	for job in "fisher_dir $$top" "dir_bank $$bank" "fisher_dir_eco2 $$top_eco" "dir_bank_eco1 $$bank_eco"; do \
 	    set -- $$job; \
 	    echo "test: function-$$1"; \
 	    if wait $$2; then passed=$$((passed + 1)); tail -n 8 $(BUILD)/ci/function-$$1.log; \
@@ -437,10 +438,12 @@ check-targets:
 
 # Every level from its RTL to GDS, signed off, then the project's own checks,
 # the hand-off views and the integration tables, then ECO 1 on the released
-# bank in its own folder, signed off at both levels with the same checks,
-# then ECO 2's top laid out again around the ECO 1 bank (make signoff-eco2
-# runs it alone), and then the 1.0 GHz grade in its own folder (make
-# signoff-1ghz runs it alone)
+# bank in its own folder, signed off with the same checks, then ECO 2's top
+# laid out again around the ECO 1 bank (make signoff-eco2 runs it alone),
+# and then the 1.0 GHz grade in its own folder (make signoff-1ghz runs it
+# alone). ECO 1's top, the released top with the ECO 1 bank merged
+# (make eco1-signoff-fisher_dir and the checks of flow/eco_top.mk), is
+# superseded by ECO 2's and no longer runs here.
 # Every step runs even when one before it fails, and the target fails at the
 # end if any did.
 # The top's sign-off reads the bank's run through its [[macro]] report. With
@@ -477,17 +480,9 @@ signoff:
 	run $(MAKE) --no-print-directory eco1-eqcheck-dir_bank; \
 	run $(MAKE) --no-print-directory eco1-stage-cases; \
 	run $(MAKE) --no-print-directory eco1-compare-views-dir_bank; \
-	run $(MAKE) --no-print-directory eco1-signoff-fisher_dir; \
-	run $(MAKE) --no-print-directory eco1-check-top-kept; \
-	run $(MAKE) --no-print-directory eco1-flat-timing; \
-	run $(MAKE) --no-print-directory eco1-check-targets; \
 	run python3 scripts/xcheck.py dir_bank --netlist $(ECO1_BANK)/final.v --out $(ECO1_XCHECK)/dir_bank_gates; \
 	run python3 scripts/scan_shift_check.py --top dir_bank --netlist $(ECO1_BANK)/final.v --report dir_bank=$(BANK)/place.log \
 	    --out $(ECO1_XCHECK)/scan_dir_bank; \
-	run python3 scripts/xcheck.py fisher_dir --netlist $(TOP)/final.v --netlist $(ECO1_BANK)/final.v \
-	    --out $(ECO1_XCHECK)/fisher_dir_gates; \
-	run python3 scripts/scan_shift_check.py --top fisher_dir --netlist $(TOP)/final.v --netlist $(ECO1_BANK)/final.v \
-	    --report fisher_dir=$(TOP)/place.log --report dir_bank=$(BANK)/place.log --out $(ECO1_XCHECK)/scan_fisher_dir; \
 	run $(MAKE) --no-print-directory handoff-eco1; \
 	run $(MAKE) --no-print-directory view-corners-eco1; \
 	run $(MAKE) --no-print-directory signoff-eco2; \

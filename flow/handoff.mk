@@ -40,7 +40,7 @@ endef
 
 # Every view and its header: the release's set, then ECO 1's, the grade's
 # and the spare base's beside it
-handoff: handoff-release handoff-eco1 handoff-1ghz handoff-spares
+handoff: handoff-release handoff-eco1 handoff-eco2 handoff-1ghz handoff-spares
 
 # The release's whole set, then the check
 handoff-release: handoff-dir_bank handoff-fisher_dir handoff-sensor

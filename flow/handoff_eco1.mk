@@ -11,11 +11,12 @@ ECO1_TOP_NOTE := --note 'ECO 1 view of the top, the database of release 1.0.1 wi
 
 .PHONY: handoff-eco1 handoff-eco1-dir_bank handoff-eco1-fisher_dir
 
-# Both ECO folders, then the check of the ECO set
+# The ECO bank's folder, then the check of the ECO set
 # The release's set (make handoff-release) does not run this, so that a
-# release build never builds the ECO.
-handoff-eco1: handoff-eco1-dir_bank handoff-eco1-fisher_dir
-	python3 scripts/handoff_check.py --folder eco1/dir_bank --folder eco1/fisher_dir $(HANDOFF_DIR)
+# release build never builds the ECO. ECO 1's top, superseded by ECO 2's,
+# has its own target (handoff-eco1-fisher_dir) outside make handoff.
+handoff-eco1: handoff-eco1-dir_bank
+	python3 scripts/handoff_check.py --folder eco1/dir_bank $(HANDOFF_DIR)
 
 # ECO bank set
 # The LEF and SDC are the release's and are not written again. The chains are
