@@ -554,11 +554,50 @@ ECO bank's views are compared with the release's at each corner
 within 1 ps), and flat timing runs again over every bank port in all four
 placements.
 
+ECO 2: take finished transactions in turn
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0.1's transaction table takes the lowest-numbered finished
+transaction first, one at least every two cycles, and allocation reuses the
+lowest free number. When transactions finish about as fast as they are
+taken, the low numbers are freed, reused and finished again before a higher
+one is chosen, so a completion can wait for as long as traffic to other
+lines lasts. ECO 2 starts the choice after the number taken last: a register
+of the numbers above it, loaded with each choice, masks the finished
+entries, and the lowest of the masked set is taken, or the lowest of all when
+it is empty.
+
+The bound in the interface specification follows from the table's steps.
+The last acknowledgment reaches the done flags four edges after the port
+samples it (the port register, the acknowledgment buffer, the table's select
+register and the count). A choice loads the completion register, the next
+edge at the earliest moves its message into the result buffer and raises
+the unblock, and the next choice follows the move. The move waits for the
+previous unblock, which steering issues within two cycles because an unblock
+goes first and a bank is free at least every other cycle, and for at most
+one cycle for a result-buffer slot while the egress queue takes a word each
+cycle. So choices come at least every four cycles, a finished transaction is
+taken within 8 + 31 x 4 = 132 cycles of the acknowledgment, its message
+moves by 135 and its unblock issues by 137; the specification gives 140.
+
+The change is ``eco/eco2-rtl.patch`` in the top's ``txn_table``, with its
+test in ``eco/eco2-tests.patch``; make applies ECO 1's patches and then ECO
+2's to a copy in ``build/eco2/src``. The bank is unchanged, so ECO 2 keeps
+the ECO 1 bank. The top is laid out again from synthesis in ``build/eco2``
+(``make eco2-TARGET``, ``make signoff-eco2``) around the ECO 1 bank's views,
+with the release's constraints, grid and bumps, and the pins, pin order and
+outline of the release's routed top, which ``signoff/fisher_dir_eco2.toml``
+keeps in its ``[frozen]`` table. A new layout rather than an ECO stage on
+the routed top, because the release's top holds no spare cells and ECO 1
+already reached every mask of the merged slice. The 1.0 GHz grade's top
+builds from the same copy.
+
 Speed grade: 1.0 GHz
 ~~~~~~~~~~~~~~~~~~~~
 
-The 1.0 GHz grade is release 1.1's function (the ECO 1 copy of the sources in
-``build/eco1/src``) built again from synthesis with the core clock at 1.0 ns,
+The 1.0 GHz grade is the function of ECO 1 and ECO 2 (the bank from the ECO 1
+copy of the sources in ``build/eco1/src``, the top from the ECO 2 copy in
+``build/eco2/src``) built again from synthesis with the core clock at 1.0 ns,
 as a part that drops into the same place. Ports, pins, pin layers and order,
 both outlines, the four bank placements and the supply bumps with their M9
 feed points are those of release 1.0.1; the 800 MHz release and ECO 1 stay as
@@ -595,11 +634,12 @@ it after ECO 1.
      - leave by 350 ps (output delay 650 ps)
    * - scan ports in ``func``
      - 500 ps against ``clk``, ``scan_en`` free in the flow
-     - ``scan_en`` held at 0; ``scan_in`` at 500 ps (600 ps at the bank);
-       ``scan_out`` keeps only its hold check
+     - ``scan_en`` held at 0 at sign-off, free in the flow at 0 ps;
+       ``scan_in`` at 500 ps (600 ps at the bank); ``scan_out`` keeps only
+       its hold check
    * - scan ports in ``shift``
      - top 4,000 ps; bank 700 and 850 ps
-     - top 4,000 ps; bank 4,300 ps both ways
+     - top 4,000 ps, ``scan_en`` included; bank 4,300 ps both ways
    * - IR drop
      - bank 0.5%, top 2.0%
      - bank 0.6%, top 1.9%
@@ -630,15 +670,19 @@ The scan ports are the one change of constraints beyond the period. At
 1.0 ns, ``scan_en`` into the APB registers under the ``clk`` to ``pclk``
 bound, into the banks and the chain outputs would miss the 500 ps south
 budget. The slice has no at-speed capture, so in the grade ``scan_en`` is
-held at 0 in the functional mode at both levels, in the flow as well as at
-sign-off, and it settles long before a capture edge on the 10 ns shift clock.
+held at 0 in the functional mode at sign-off at both levels, and it settles
+long before a capture edge on the 10 ns shift clock. It is timed in shift,
+with no case analysis on it, at the top's 4,000 ps and at the bank's
+4,300 ps, so its tree to every scan flop and clock gate is timed, and its
+paths into the ``pclk`` registers are bounded by the 10 ns shift period in
+place of the crossing bound. The flow leaves it free at an input delay of
+0 ps, so that its port is buffered and its paths get hold repair without
+steering setup repair toward a path that never runs at speed.
 ``scan_in`` keeps its functional budget, which it meets with room.
 ``scan_out`` keeps its functional budget for hold only: the RTL drives it
 low, so no functional value leaves through it, and its setup is timed in
 shift. There the bank's scan ports get the top's 4,000 ps plus 300 ps for
-the top's wire between a south pin and a bank pin. The shift paths into the
-SI pins stay timed in ``func`` as well, because the scan flops' checks on SI
-do not depend on SE, so they get hold repair with ``scan_en`` held.
+the top's wire between a south pin and a bank pin.
 
 Synthesis maps against the 1.0 ns clock with LVT, RVT and SLVT cells, as the
 release does against 1.25 ns; the syndrome then comes out as XOR trees and

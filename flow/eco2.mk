@@ -53,7 +53,7 @@ eco2-view-corners:
 
 # Picture of the routed top for the documents
 eco2-image: $(ECO2)/source.done $(ECO1_BANK)/views/dir_bank_ss.lib $(TOP)/final.def
-	@$(MAKE) --no-print-directory $(ECO2_VARIABLES) image-fisher_dir
+	@$(MAKE) --no-print-directory $(ECO2_VARIABLES) IMAGE_SUFFIX=_eco2 image-fisher_dir
 
 # ECO 2 from synthesis to sign-off, then the own checks and hand-off views
 # Every step runs even when one before it fails, and the target fails at the

@@ -163,6 +163,36 @@ fisher_dir-eco1,setup_slack_ns,0.100922
 fisher_dir-eco1,synth_cells,18649
 fisher_dir-eco1,timed_endpoints,37288
 fisher_dir-eco1,wire_length_um,489164
+fisher_dir-eco2,bench_acks_per_kcycle,1000
+fisher_dir-eco2,bench_apb_back_to_back_transfers,166
+fisher_dir-eco2,bench_apb_max_wait_states,23
+fisher_dir-eco2,bench_completion_bound_busy_exit_cycles,7
+fisher_dir-eco2,bench_completion_bound_forwards,1496
+fisher_dir-eco2,bench_completion_bound_grant_cycles,41
+fisher_dir-eco2,bench_completion_bound_probe_wait_cycles,340
+fisher_dir-eco2,bench_completion_bound_putack_accepted_cycles,13
+fisher_dir-eco2,bench_completion_bound_putack_sent_cycles,53
+fisher_dir-eco2,bench_completion_wait_cycles,8
+fisher_dir-eco2,bench_fill_egress_stall_cycles,3846
+fisher_dir-eco2,bench_fill_peak_egress_messages,129
+fisher_dir-eco2,bench_fill_peak_request_queue,128
+fisher_dir-eco2,bench_fill_peak_transactions,32
+fisher_dir-eco2,bench_max_latency_cycles,9
+fisher_dir-eco2,bench_passthrough_cycles,2
+fisher_dir-eco2,bench_requests_per_kcycle,1000
+fisher_dir-eco2,cell_area_um2,4875.57
+fisher_dir-eco2,core_area_um2,64399.6
+fisher_dir-eco2,die_area_um2,64399.6
+fisher_dir-eco2,excepted_endpoints,518
+fisher_dir-eco2,exceptions,17
+fisher_dir-eco2,hold_slack_ns,0.006708
+fisher_dir-eco2,max_delays_ns,11.25
+fisher_dir-eco2,period_ns,1.25
+fisher_dir-eco2,power_mw,285.442
+fisher_dir-eco2,setup_slack_ns,0.148273
+fisher_dir-eco2,synth_cells,18780
+fisher_dir-eco2,timed_endpoints,37448
+fisher_dir-eco2,wire_length_um,461696
 fisher_dir-spares,bench_acks_per_kcycle,1000
 fisher_dir-spares,bench_apb_back_to_back_transfers,153
 fisher_dir-spares,bench_apb_max_wait_states,23

@@ -148,7 +148,7 @@ eqcheck-fisher_dir-case-run:
 
 # Picture of the top for the documents
 image-fisher_dir: $(TOP)/final.gds
-	python3 scripts/layout_image.py --gds $< --top fisher_dir --out doc/images/fisher_dir$(if $(GRADE),_$(GRADE))$(if $(SPARES),_spares).png
+	python3 scripts/layout_image.py --gds $< --top fisher_dir --out doc/images/fisher_dir$(if $(GRADE),_$(GRADE))$(if $(SPARES),_spares)$(IMAGE_SUFFIX).png
 
 # Bump feed points for the IR analysis, from the routed grid
 power-sources-fisher_dir: $(TOP)/final.def
