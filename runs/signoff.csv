@@ -33,18 +33,18 @@ dir_bank-1ghz,bench_fill_peak_transactions,32
 dir_bank-1ghz,bench_max_latency_cycles,9
 dir_bank-1ghz,bench_passthrough_cycles,2
 dir_bank-1ghz,bench_requests_per_kcycle,1000
-dir_bank-1ghz,cell_area_um2,1263.94
+dir_bank-1ghz,cell_area_um2,1282.94
 dir_bank-1ghz,core_area_um2,10746
 dir_bank-1ghz,die_area_um2,11203.3
 dir_bank-1ghz,excepted_endpoints,4
-dir_bank-1ghz,exceptions,3
-dir_bank-1ghz,hold_slack_ns,0.009831
+dir_bank-1ghz,exceptions,2
+dir_bank-1ghz,hold_slack_ns,0.01016
 dir_bank-1ghz,period_ns,1
-dir_bank-1ghz,power_mw,80.0078
-dir_bank-1ghz,setup_slack_ns,0.037142
+dir_bank-1ghz,power_mw,80.0062
+dir_bank-1ghz,setup_slack_ns,0.066636
 dir_bank-1ghz,synth_cells,7098
-dir_bank-1ghz,timed_endpoints,5372
-dir_bank-1ghz,wire_length_um,113469
+dir_bank-1ghz,timed_endpoints,6377
+dir_bank-1ghz,wire_length_um,112956
 dir_bank-eco1,bench_acks_per_kcycle,1000
 dir_bank-eco1,bench_apb_back_to_back_transfers,153
 dir_bank-eco1,bench_apb_max_wait_states,23
@@ -116,8 +116,14 @@ fisher_dir,synth_cells,18649
 fisher_dir,timed_endpoints,37288
 fisher_dir,wire_length_um,489164
 fisher_dir-1ghz,bench_acks_per_kcycle,1000
-fisher_dir-1ghz,bench_apb_back_to_back_transfers,154
+fisher_dir-1ghz,bench_apb_back_to_back_transfers,174
 fisher_dir-1ghz,bench_apb_max_wait_states,23
+fisher_dir-1ghz,bench_completion_bound_busy_exit_cycles,7
+fisher_dir-1ghz,bench_completion_bound_forwards,1521
+fisher_dir-1ghz,bench_completion_bound_grant_cycles,41
+fisher_dir-1ghz,bench_completion_bound_probe_wait_cycles,322
+fisher_dir-1ghz,bench_completion_bound_putack_accepted_cycles,13
+fisher_dir-1ghz,bench_completion_bound_putack_sent_cycles,53
 fisher_dir-1ghz,bench_completion_wait_cycles,8
 fisher_dir-1ghz,bench_fill_egress_stall_cycles,3912
 fisher_dir-1ghz,bench_fill_peak_egress_messages,129
@@ -126,19 +132,19 @@ fisher_dir-1ghz,bench_fill_peak_transactions,32
 fisher_dir-1ghz,bench_max_latency_cycles,9
 fisher_dir-1ghz,bench_passthrough_cycles,2
 fisher_dir-1ghz,bench_requests_per_kcycle,1000
-fisher_dir-1ghz,cell_area_um2,4872.56
+fisher_dir-1ghz,cell_area_um2,5150.91
 fisher_dir-1ghz,core_area_um2,64399.6
 fisher_dir-1ghz,die_area_um2,64399.6
-fisher_dir-1ghz,excepted_endpoints,356
+fisher_dir-1ghz,excepted_endpoints,635
 fisher_dir-1ghz,exceptions,19
-fisher_dir-1ghz,hold_slack_ns,0.009278
+fisher_dir-1ghz,hold_slack_ns,0.00808
 fisher_dir-1ghz,max_delays_ns,11
 fisher_dir-1ghz,period_ns,1
-fisher_dir-1ghz,power_mw,355.737
-fisher_dir-1ghz,setup_slack_ns,0.087812
-fisher_dir-1ghz,synth_cells,18483
-fisher_dir-1ghz,timed_endpoints,30314
-fisher_dir-1ghz,wire_length_um,455716
+fisher_dir-1ghz,power_mw,356.711
+fisher_dir-1ghz,setup_slack_ns,0.048405
+fisher_dir-1ghz,synth_cells,19384
+fisher_dir-1ghz,timed_endpoints,37424
+fisher_dir-1ghz,wire_length_um,485315
 fisher_dir-eco1,bench_acks_per_kcycle,1000
 fisher_dir-eco1,bench_apb_back_to_back_transfers,153
 fisher_dir-eco1,bench_apb_max_wait_states,23
