@@ -410,7 +410,9 @@ that covers it.
        ``scan_in`` keeps its functional budget too. The release's SDC files
        are unchanged.
      - The grade's sign-off of both levels in both modes and its flat timing
-       in ``shift`` (grade-signoff-1, grade-signoff-2); the scan shift check
+       in ``shift`` (grade-signoff-1, grade-signoff-2; with ``scan_en`` timed
+       in ``shift`` since grade-scan-en-1, where timing-only runs of the
+       earlier layouts failed on its port buffer and hold); the scan shift check
        on the grade's routed netlists (``make signoff-1ghz``, grade-signoff-2). The release's worst path is
        ``scan_en`` into the APB registers, +100.9 ps at the 1,250 ps bound,
        which would miss by 149 ps at 1,000 ps (grade-signoff-1).

@@ -561,3 +561,47 @@ named in the first column.
      - 0 markers
      - 5,112 (top), 1,426 (bank), sign-off's cell area
      - 40 groups, 1,480 spare cells (bank); 23 groups (top)
+   * - `bank-spread-1 <bank-spread-1.rst>`_
+     - 2026-12-23
+     - uncommitted (the test of e5a18aa)
+     - testbench only: request rate by bank pattern, 1000 / 1000 / 933 per kilocycle
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `completion-bound-1 <completion-bound-1.rst>`_
+     - 2026-12-23
+     - uncommitted (the tests of e5a18aa and f694834)
+     - testbench only: the completion-bound case fails on release 1.0.1 and ECO 1, passes with ECO 2
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - `eco2-signoff-1 <eco2-signoff-1.rst>`_
+     - 2026-12-23
+     - f694834
+     - ECO 2's top laid out again around the ECO 1 bank, SIGNOFF PASS at ``fisher_dir-eco2`` (``--record``, second run; the first failed on thirteen bench runs)
+     - +148.3 (top), +87.4 (flat)
+     - 0
+     - +6.7 / +6.7 (FF)
+     - 1 track (top, global route)
+     - 0 markers
+     - 50,587 (top, flow's design area)
+     - 18,780 synthesized (top)
+   * - `grade-scan-en-1 <grade-scan-en-1.rst>`_
+     - 2026-12-23
+     - f3e8c5e
+     - grade laid out again with ``scan_en`` free in the flow and timed in shift; SIGNOFF PASS at both grade configurations (``--record``); timing-only runs on the old layout failed on ``scan_en``
+     - +48.4 (top), +66.6 (bank), +51.6 (flat)
+     - 0
+     - +8.1 / +10.2 / +7.9 (FF)
+     - 10 tracks (top), 121 tracks (bank), global route
+     - 0 markers
+     - 50,862 (top), 7,310 (bank), flow's design area
+     - 19,384 (top), 7,098 (bank) synthesized
