@@ -59,66 +59,76 @@ release 1.0).
        1.0 GHz grade; SIGNOFF PASS at all six configurations, each as a
        release run; every own script passed; the testbench's reference
        model changed (its state limit); nothing pending
+   * - 1.2.1 (ECO 2, grade's ``scan_en``)
+     - 75d5471
+     - signoff-13
+     - release 1.0.1 and the ECO 1 bank byte for byte; ECO 2's top laid out
+       again around the ECO 1 bank; the grade laid out again with ECO 2 and
+       ``scan_en`` timed in shift; SIGNOFF PASS at ``dir_bank``,
+       ``fisher_dir``, ``dir_bank-eco1``, ``fisher_dir-eco2``,
+       ``dir_bank-1ghz`` and ``fisher_dir-1ghz``, each as a release run;
+       every own script passed; nothing pending
 
 State of the work
 -----------------
 
-Release 1.2 (commit 3777f42) is signed off. One ``make signoff
-SIGNOFF_FLAGS=--release`` from an empty ``build/`` (signoff-12) rebuilt
-release 1.0.1, ECO 1 and the 1.0 GHz grade in their own folders and ended
-with every step passed, with SIGNOFF PASS at all six configurations as
-release runs and the final DEFs of signoff-11 byte for byte. The 800 MHz
-layouts are release 1.1.3's, signed off again with the changed testbench.
-The RTL is frozen at commit 7ef6002 (run rtl-freeze) and locked since
-release 1.0.
+Release 1.2.1 (commit 75d5471) is signed off. One ``make signoff
+SIGNOFF_FLAGS=--release`` from an empty ``build/`` (signoff-13) rebuilt
+release 1.0.1 and the ECO 1 bank byte for byte, laid out ECO 2's top again
+around the ECO 1 bank, and laid out the 1.0 GHz grade again, and ended with
+every step passed, with SIGNOFF PASS at all six configurations as release
+runs. The 800 MHz slice that ships is the ECO 1 bank with the ECO 2 top.
+The released top of 1.0.1, and ECO 1's top built on it, take the
+lowest-numbered finished transaction first and keep no completion bound:
+they are rebuilt and signed off as the base of the ECOs and the reference
+of the drop-in pins, but the completion-bound case fails on them (``make
+eco2-bench-cases``), and ECO 1's top is no longer signed off by ``make
+signoff``. The RTL is frozen at commit 7ef6002 (run rtl-freeze) and locked
+since release 1.0; ECO 1 and ECO 2 are patches in ``eco/``.
 
-.. list-table:: Sign-off by grade and level (signoff-12, commit 3777f42)
+.. list-table:: Sign-off by grade and level (signoff-13, commit 75d5471)
    :header-rows: 1
 
    * - Grade
      - Level
      - Verdict
      - Setup at SS / hold at FF
-   * - 800 MHz, release 1.0.1
+   * - 800 MHz, release 1.0.1 (base)
      - ``dir_bank``
-     - SIGNOFF PASS, release run, 28 checks passed
+     - SIGNOFF PASS, release run
      - +73.0 ps / +10.0 ps
    * -
      - ``fisher_dir``
-     - SIGNOFF PASS, release run, 30 checks passed
+     - SIGNOFF PASS, release run
      - +100.9 ps / +9.6 ps
-   * -
-     - both, flat (own script)
-     - passed
-     - +87.0 ps / +9.7 ps
-   * - 800 MHz, ECO 1
+   * - 800 MHz, ECO 1 bank and ECO 2 top (ships)
      - ``dir_bank-eco1``
-     - SIGNOFF PASS, release run, 30 checks passed
+     - SIGNOFF PASS, release run
      - +73.0 ps / +10.0 ps
    * -
-     - ``fisher_dir-eco1``
-     - SIGNOFF PASS, release run, 31 checks passed
-     - +100.9 ps / +9.6 ps
+     - ``fisher_dir-eco2``
+     - SIGNOFF PASS, release run
+     - +148.3 ps / +6.7 ps
    * -
      - both, flat (own script)
      - passed
-     - +87.0 ps / +9.7 ps
+     - +87.4 ps / +6.7 ps
    * - 1.0 GHz
      - ``dir_bank-1ghz``
-     - SIGNOFF PASS, release run, 29 checks passed
-     - +37.1 ps / +9.8 ps
+     - SIGNOFF PASS, release run
+     - +66.6 ps / +10.2 ps
    * -
      - ``fisher_dir-1ghz``
-     - SIGNOFF PASS, release run, 31 checks passed
-     - +87.8 ps / +9.3 ps
+     - SIGNOFF PASS, release run
+     - +48.4 ps / +8.1 ps
    * -
      - both, flat, and every own script
      - passed
-     - +52.3 ps / +9.3 ps
+     - +51.6 ps / +7.9 ps
 
-The grade's figures were first measured on grade-signoff-1 (bank) and
-grade-signoff-2 (top and flat), whose final DEFs signoff-10, signoff-11 and
-signoff-12 rebuilt byte for byte. The release's figures were first measured on
+ECO 2's figures were first measured on eco2-signoff-1 and the grade's on
+grade-scan-en-1. Before release 1.2.1 the grade's figures came from grade-signoff-1 (bank) and
+grade-signoff-2 (top and flat). The release's figures were first measured on
 signoff-2 and ECO 1's on eco1-signoff-1.
 
 Layout
@@ -130,10 +140,11 @@ SRAMs and the south pins, and a 10.968 um gap between the north banks holds
 the APB slave. No top signal crosses a bank. The picture of the routed top
 in the README is that of signoff-2, with the four bank copies merged, and
 the bank alone is in ``doc/images/dir_bank.png`` (signoff-2). The final DEFs
-of signoff-4, signoff-6, signoff-8, signoff-10, signoff-11 and signoff-12
-are byte for byte those of signoff-2. The grade's routed top and bank are in
-``doc/images/fisher_dir_1ghz.png`` and ``doc/images/dir_bank_1ghz.png``
-(the layouts of grade-signoff-2 and grade-signoff-1).
+of signoff-4, signoff-6, signoff-8, signoff-10, signoff-11, signoff-12 and
+signoff-13 are byte for byte those of signoff-2. ECO 2's routed top is in
+``doc/images/fisher_dir_eco2.png`` (eco2-signoff-1), and the grade's routed
+top and bank are in ``doc/images/fisher_dir_1ghz.png`` and
+``doc/images/dir_bank_1ghz.png`` (grade-scan-en-1).
 
 The cells of release 1.0.1 (signoff-2) against the first estimates of
 20,000 in the bank, 15,000 at the top and 95,000 in the slice are 6,803,
@@ -142,6 +153,23 @@ The cells of release 1.0.1 (signoff-2) against the first estimates of
 Closed
 ~~~~~~
 
+- ECO 2 at the top. The transaction table takes finished transactions in
+  turn, so a completion is written and its line unblocked or freed within
+  140 cycles after its last acknowledgment (interface specification,
+  Requests; derived in the implementation plan). The testbench's
+  completion-bound case fails on the release's table and passes with the
+  patch at 1.25 and 1.0 ns (``make eco2-bench-cases``, completion-bound-1),
+  and it runs after the backpressure test in the sign-off bench of
+  ``fisher_dir-eco2`` and ``fisher_dir-1ghz``. The top laid out again
+  around the ECO 1 bank keeps the release's ports, pins, pin order and
+  outline (``[frozen]``) and its bumps and M9 feed points (``make
+  eco2-check-bumps``), and passes sign-off, flat timing, the target,
+  equivalence, floorplan, four-state and scan checks and its hand-off views
+  (eco2-signoff-1, signoff-13).
+- The grade's ``scan_en`` is timed in shift at both levels, at the top's
+  4,000 ps and the bank's 4,300 ps, with no case analysis on it; the flow
+  buffers its port and repairs hold on its paths (grade-scan-en-1,
+  signoff-13).
 - The 1.0 GHz grade's constraints (``constraints/1ghz``), settings and make
   targets, with the release's SDC files and settings unchanged and its
   DEFs rebuilt byte for byte. The grade bank is signed off at 1.0 ns with
@@ -211,22 +239,46 @@ Closed
   ordered by corner at every point of every delay table (``make
   view-corners``, signoff-4, signoff-6 and signoff-8), so no fast view
   carries slow delays.
-- CI (``make test``) passes, 23 of 23 targets in 7 min 6 s on commit
-  39a343f from a fresh clone with an empty home (``.ci/run``), with the
-  function checks of the release and of ECO 1, the six- and seven-way runs
-  and the bad cases of the view-order check, the GDS merge, the bump
-  check and the reference model's state limit.
+- CI (``make test``) passes, 22 of 22 targets in about 6 minutes on commit
+  75d5471 from a fresh clone with an empty home (``.ci/run``), with the
+  function checks of the release's levels, of the ECO 1 bank and of ECO 2's
+  top, the six- and seven-way runs and the bad cases of the view-order
+  check, the GDS merge, the bump check and the reference model's state
+  limit.
 
 Open
 ~~~~
 
-Nothing is open, and the pending list is empty (signoff-12).
+Nothing is pending (signoff-13). Release 1.3, the spare base, is deferred
+and not shipped: its layouts were signed off at ``dir_bank-spares`` and
+``fisher_dir-spares`` (spares-base-1), but they carry release 1.0.1's
+transaction table without ECO 2, and the metal-only ECO on them was not
+started. ``make signoff`` does not build them.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
 None of these is a failure.
 
+- Release 1.0.1's top and ECO 1's top keep no completion bound: under a
+  full-rate stream of forwards to other lines a GetX completion waited 587
+  cycles in the testbench (completion-bound-1). Only ECO 2's top and the
+  grade's carry the mend.
+- The testbench's reference model expects an unblock within 48 cycles of a
+  transaction's last acknowledgment, where the specification now allows
+  140, so a run that meets the bound but unblocks later than 48 cycles
+  could be flagged. No sign-off run was flagged (signoff-13).
+- The completion-bound case samples its line every 8 cycles and was seen to
+  fail only on the release's table, not on a design with a late unblock but
+  an early GrantM.
+- ECO 2's top holds +6.7 ps of hold at FF on an APB input
+  (``apb_pwdata[23]``), 2.9 ps less than the release's top.
+- The grade top's west pass-through inputs keep +48.4 ps of setup at SS,
+  39 ps less than before grade-scan-en-1, with five hold buffers on the
+  worst bit; the later mean clock arrival behind it (398 ps against
+  356 ps) was not traced.
+- In both grades the hold of ``scan_en`` into the ``pclk`` registers falls
+  under the crossings' hold false path, so it is timed in no mode.
 - Hold at FF is about 10 ps on scan paths between leaves of the clock tree
   (+9.6 ps at the top and +10.0 ps at the bank in release 1.0.1).
 - The clock arrival across a bank port is 26.0 ps against the project's own
@@ -256,6 +308,41 @@ None of these is a failure.
   the first 100, 2,232 over 2,000). The model still branches on every way
   that a grant may have taken, since keeping a placement open would need a
   symbolic pseudo-LRU word (model-states-1).
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 mends a defect of the transaction table and one of the
+grade's constraints. ``make signoff SIGNOFF_FLAGS=--release`` on commit
+75d5471 (runs/signoff-13.rst) ended with every step passed, with SIGNOFF PASS
+at all six configurations as release runs.
+
+- ECO 2 (``eco/eco2-rtl.patch``): the table took the lowest-numbered
+  finished transaction first, so under a full-rate stream of forwards to
+  other lines a completion waited as long as the stream lasted (587 cycles
+  in the testbench's case, completion-bound-1). It now takes them in turn,
+  within the 140-cycle bound that the interface specification gives. The
+  top was laid out again around the ECO 1 bank, as a drop-in part with the
+  release's pins, outline and bumps (``fisher_dir-eco2``, eco2-signoff-1).
+  The testbench's completion-bound case runs after the backpressure test in
+  the ECO 2 and grade benches, and ``make eco2-bench-cases`` shows it
+  failing on release 1.0.1's table.
+- The grade's ``scan_en`` was timed in no mode: its shift SDC files held it
+  at 1 and its functional ones at 0. Shift now times it with no case
+  analysis at the top's 4,000 ps and the bank's 4,300 ps, and the flow
+  leaves it free so that its port is buffered and its hold repaired. The
+  grade was laid out again (grade-scan-en-1): the bank gains 29.5 ps of
+  setup, and the top loses 39.4 ps on its west pass-through inputs, still
+  met at +48.4 ps.
+- The interface specification and the plan close the gaps of the ports,
+  credits, ways, ``MAINT``, errors and throughput (bank-spread-1 measures
+  933 requests per kilocycle with uniformly random banks), and the plan
+  gains a table of the bank's ports.
+
+Not run or resting on estimates: the spare base (release 1.3) is deferred
+and carries no ECO 2; ECO 1's top is superseded and no longer signed off;
+the SRAM and sensor views are estimates as before; the completion bound is
+derived in the plan and checked by one directed case, not proved.
 
 Release 1.2
 -----------

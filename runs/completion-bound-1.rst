@@ -1,5 +1,5 @@
 completion-bound-1: the completion-bound case on the release and with ECO 2
-=========================================================================
+===========================================================================
 
 The slice testbench's completion-bound case (``tb/README.rst``, Completion
 bound) ran by the simulator by hand, with the file list that the bench case

@@ -1,5 +1,5 @@
 eco2-signoff-1: ECO 2's top laid out again and signed off at 800 MHz
-===================================================================
+====================================================================
 
 ECO 2 (``eco/eco2-rtl.patch``) changes the transaction table at the top so
 that finished transactions are taken in turn, from the number after the one

@@ -1,5 +1,5 @@
 grade-scan-en-1: the grade with scan_en timed in shift, laid out again
-=====================================================================
+======================================================================
 
 Until this run the grade held ``scan_en`` at 1 in its shift constraints and
 at 0 in its functional ones, at both levels, so no mode timed the

@@ -605,3 +605,14 @@ named in the first column.
      - 0 markers
      - 50,862 (top), 7,310 (bank), flow's design area
      - 19,384 (top), 7,098 (bank) synthesized
+   * - `signoff-13 <signoff-13.rst>`_
+     - 2026-12-23
+     - 75d5471
+     - release 1.2.1: one ``make signoff --release`` from an empty build, every step passed; SIGNOFF PASS at ``dir_bank``, ``fisher_dir``, ``dir_bank-eco1``, ``fisher_dir-eco2``, ``dir_bank-1ghz`` and ``fisher_dir-1ghz``, each as a release run
+     - +100.9 (top), +73.0 (bank), +148.3 (ECO 2 top), +87.4 (ECO 2 flat); grade +48.4 (top), +66.6 (bank), +51.6 (flat)
+     - 0
+     - +9.6 / +10.0 / +6.7 / +6.7 (FF); grade +8.1 / +10.2 / +7.9 (FF)
+     - not read
+     - 0 markers
+     - as eco2-signoff-1 and grade-scan-en-1
+     - as eco2-signoff-1 and grade-scan-en-1
