@@ -360,16 +360,16 @@ inverse of w[0]. After reset every word is zero, so the first victim is way 0.
 A transaction with a count completes when its count reaches zero and all its
 messages have been sent. Its completion message (GrantE or GrantM, where the
 table says so) is written into the egress queue first, and only then is the
-entry unblocked (busy cleared), or, for a recall, freed. Finished
-transactions are taken in turn, from the number after the one taken last,
-one at least every four cycles while the egress queue has room. A finished
-transaction therefore waits behind at most the 31 others, and its completion
-message is written and its unblock or free issued to the bank within 140
-cycles after the edge that samples its last acknowledgment, whatever the
-traffic to other lines. This holds with ECO 2; release 1.0.1 and ECO 1 take
-the lowest-numbered finished transaction first and keep no such bound. A
-GetS forward completes with no message. A transaction whose count is zero when its
-messages are sent completes at once.
+entry unblocked (busy cleared), or, for a recall, freed. Finished transactions
+are taken in turn, from the number after the one taken last, one at least
+every four cycles while the egress queue has room. A finished transaction
+therefore waits behind at most the 31 others, and its completion message is
+written and its unblock or free issued to the bank within 140 cycles after the
+edge that samples its last acknowledgment, whatever the traffic to other
+lines. This holds with ECO 2; release 1.0.1 and ECO 1 take the lowest-numbered
+finished transaction first and keep no such bound. A GetS forward completes
+with no message. A transaction whose count is zero when its messages are sent
+completes at once.
 
 Rules for the cores
 ~~~~~~~~~~~~~~~~~~~

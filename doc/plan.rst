@@ -152,9 +152,9 @@ write, so the issue rule holds across the sweep's end.
 
 The bank's ports are below, with what a testbench of the partition needs.
 Every input except the scan ports goes straight to a register, and every
-output except ``scan_out`` comes from one. An operation is taken at edge 2 of the table
-above and its result leaves at edge 6. The result outputs are zero while
-``res_valid`` is low.
+output except ``scan_out`` comes from one. An operation is taken at edge 2 of
+the table above and its result leaves at edge 6. The result outputs are zero
+while ``res_valid`` is low.
 
 .. list-table:: Bank ports
    :header-rows: 1

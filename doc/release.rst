@@ -127,9 +127,9 @@ since release 1.0; ECO 1 and ECO 2 are patches in ``eco/``.
      - +51.6 ps / +7.9 ps
 
 ECO 2's figures were first measured on eco2-signoff-1 and the grade's on
-grade-scan-en-1. Before release 1.2.1 the grade's figures came from grade-signoff-1 (bank) and
-grade-signoff-2 (top and flat). The release's figures were first measured on
-signoff-2 and ECO 1's on eco1-signoff-1.
+grade-scan-en-1. Before release 1.2.1 the grade's figures came from grade-
+signoff-1 (bank) and grade-signoff-2 (top and flat). The release's figures
+were first measured on signoff-2 and ECO 1's on eco1-signoff-1.
 
 Layout
 ~~~~~~
