@@ -459,6 +459,7 @@ signoff:
 	run signoff run signoff/fisher_dir.toml --out $(BUILD)/top/signoff-top -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS); \
 	run $(MAKE) --no-print-directory eqcheck-fisher_dir; \
 	run $(MAKE) --no-print-directory eqcheck-fisher_dir-cases; \
+	run $(MAKE) --no-print-directory scan-en-hold-fisher_dir scan-en-hold-fisher_dir-case; \
 	run $(MAKE) --no-print-directory flat-timing FLAT_TOP=$(BUILD)/top/signoff-top FLAT_BANK=$(BUILD)/flow/signoff-bank; \
 	run $(MAKE) --no-print-directory check-targets FLAT_TOP=$(BUILD)/top/signoff-top FLAT_BANK=$(BUILD)/flow/signoff-bank; \
 	run python3 scripts/check_floorplan.py dir_bank --def $(BANK)/place.def; \
@@ -485,7 +486,7 @@ signoff:
 	    --out $(ECO1_XCHECK)/scan_dir_bank; \
 	run $(MAKE) --no-print-directory handoff-eco1; \
 	run $(MAKE) --no-print-directory view-corners-eco1; \
-	run $(MAKE) --no-print-directory signoff-eco2; \
+	run $(MAKE) --no-print-directory signoff-eco2 SIGNOFF_RUN=$(SIGNOFF_RUN); \
 	run $(MAKE) --no-print-directory signoff-1ghz SIGNOFF_RUN=$(SIGNOFF_RUN); \
 	if [ -n "$$failed" ]; then printf "signoff: failed:$$failed\n"; exit 1; fi; echo "signoff: every step passed"
 

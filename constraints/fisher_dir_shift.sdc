@@ -6,9 +6,11 @@ create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# Shift enable
-# Hold scan_en at 1, so every chain shifts and functional capture is not timed.
-set_case_analysis 1 [get_ports scan_en]
+# Scan enable
+# scan_en is timed as a signal in this mode, with no case analysis on it, so
+# its tree to the top's scan flops and clock gates of both clocks is timed,
+# and both the shift and the capture paths are timed on the 10 ns shift
+# clocks.
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -72,8 +74,8 @@ set_input_delay {*}$apb_outside -min 0 $apb_inputs
 set_output_delay {*}$apb_outside -max 4000 $apb_outputs
 set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
-# Scan chains, 100 MHz on both clocks
-set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22]}]
+# Scan chains and scan_en, 100 MHz on both clocks
+set core_scan_inputs [get_ports {scan_en scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21] scan_in[22]}]
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21] scan_out[22]}]
 set_input_delay {*}$core_outside -max 4000 $core_scan_inputs
 set_input_delay {*}$core_outside -min 0 $core_scan_inputs
@@ -83,6 +85,12 @@ set_input_delay {*}$apb_outside -max 4000 [get_ports {scan_in[23]}]
 set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[23]}]
 set_output_delay {*}$apb_outside -max 4000 [get_ports {scan_out[23]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[23]}]
+
+# The tester drives scan_en against both shift clocks, so it has the same
+# budget against pclk too. Its paths launched from pclk into the pclk
+# registers are then no crossing, and their hold is timed.
+set_input_delay {*}$apb_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
 
 # Asynchronous resets
 # Each reset is sampled by a two-flop synchronizer in its own domain. Keep
@@ -104,3 +112,12 @@ set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks 
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# scan_en between the clocks
+# Timed against both clocks, scan_en launches paths from each clock into the
+# registers of the other, which fall under the crossing bounds above.
+# scan_en is no crossing: the tester holds it for whole shift periods of both
+# clocks, so bound every path from it by the 10 ns shift period instead.
+# Each register's hold is timed from the launch of its own clock; the
+# crossings' hold false paths cover only the launch of the other clock.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]

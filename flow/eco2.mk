@@ -14,7 +14,7 @@ ECO2_FLAT := $(ECO2)/targets/flat
 ECO2_XCHECK := $(ECO2)/xcheck
 
 .PHONY: signoff-eco2 eco2-signoff-fisher_dir eco2-flat-timing eco2-check-targets eco2-check-bumps eco2-eqcheck \
-        handoff-eco2 eco2-view-corners eco2-image eco2-bench-cases
+        handoff-eco2 eco2-view-corners eco2-image eco2-bench-cases eco2-scan-en-hold
 
 eco2-%: $(ECO2)/source.done $(ECO1_BANK)/views/dir_bank_ss.lib $(TOP)/final.def FORCE
 	@$(MAKE) --no-print-directory $(ECO2_VARIABLES) $*
@@ -41,6 +41,11 @@ eco2-check-bumps:
 eco2-eqcheck: $(ECO2)/source.done $(ECO1_BANK)/views/dir_bank_ss.lib $(TOP)/final.def
 	@$(MAKE) --no-print-directory $(ECO2_VARIABLES) eqcheck-fisher_dir eqcheck-fisher_dir-cases
 
+# Hold of scan_en into the APB-domain registers, and its failing case
+eco2-scan-en-hold: $(ECO2)/source.done $(ECO1_BANK)/views/dir_bank_ss.lib $(TOP)/final.def
+	@$(MAKE) --no-print-directory $(ECO2_VARIABLES) SCAN_EN_SIGNOFF=$(ECO2_SIGNOFF_TOP) scan-en-hold-fisher_dir \
+	    scan-en-hold-fisher_dir-case
+
 # The top's views beside the others, in the hand-off's folder eco2
 handoff-eco2: $(ECO2)/source.done $(ECO1_BANK)/views/dir_bank_ss.lib $(TOP)/final.def
 	@$(MAKE) --no-print-directory $(ECO2_VARIABLES) HANDOFF_DIR=$(BUILD)/handoff/eco2 \
@@ -64,6 +69,7 @@ signoff-eco2:
 	run $(MAKE) --no-print-directory eco2-source; \
 	run $(MAKE) --no-print-directory eco2-bench-cases; \
 	run $(MAKE) --no-print-directory eco2-signoff-fisher_dir; \
+	run $(MAKE) --no-print-directory eco2-scan-en-hold; \
 	run $(MAKE) --no-print-directory eco2-flat-timing; \
 	run $(MAKE) --no-print-directory eco2-check-targets; \
 	run $(MAKE) --no-print-directory eco2-check-bumps; \
@@ -76,4 +82,7 @@ signoff-eco2:
 	    --report fisher_dir=$(ECO2_TOP)/place.log --report dir_bank=$(BANK)/place.log --out $(ECO2_XCHECK)/scan_fisher_dir; \
 	run $(MAKE) --no-print-directory handoff-eco2; \
 	run $(MAKE) --no-print-directory eco2-view-corners; \
+	run $(MAKE) --no-print-directory integration-tables-eco2 TABLES_TOP_RUN=$(SIGNOFF_RUN) TABLES_BANK_RUN=$(SIGNOFF_RUN) \
+	    TABLES_FLAT_RUN=$(SIGNOFF_RUN) TABLES_RELEASE_TOP_RUN=$(SIGNOFF_RUN) TABLES_RELEASE_BANK_RUN=$(SIGNOFF_RUN) \
+	    TABLES_RELEASE_FLAT_RUN=$(SIGNOFF_RUN); \
 	if [ -n "$$failed" ]; then printf "signoff-eco2: failed:$$failed\n"; exit 1; fi; echo "signoff-eco2: every step passed"

@@ -19,7 +19,7 @@ GRADE_FLAT := $(GRADE_BUILD)/targets/flat
 GRADE_XCHECK := $(GRADE_BUILD)/xcheck
 
 .PHONY: signoff-1ghz grade-signoff-dir_bank grade-signoff-fisher_dir grade-flat-timing grade-check-targets \
-        grade-eqcheck designs-1ghz
+        grade-eqcheck designs-1ghz grade-scan-en-hold
 
 # The grade's own design descriptions
 # They are the copies' descriptions with clk at the grade's period, which the bench and
@@ -62,6 +62,10 @@ grade-check-targets:
 	python3 scripts/check_targets.py --top $(GRADE_SIGNOFF_TOP) --bank $(GRADE_SIGNOFF_BANK) --flat $(GRADE_FLAT) \
 	    --config signoff/fisher_dir_1ghz.toml --limits signoff/fisher_dir_1ghz.limits.toml
 
+# Hold of scan_en into the top's APB-domain registers, and its failing case
+grade-scan-en-hold: $(ECO1)/source.done $(ECO2)/source.done $(TOP)/final.def
+	@$(MAKE) --no-print-directory $(GRADE_VARIABLES) scan-en-hold-fisher_dir scan-en-hold-fisher_dir-case
+
 # Equivalence with the ECO sources, scan taken off: the placed and the
 # routed grade bank, and the routed grade top with the bank and the sensor
 # as boxes, with its bad case
@@ -77,6 +81,7 @@ signoff-1ghz: $(GRADE_DESIGNS)
 	run() { echo "signoff-1ghz: $$*"; "$$@" || failed="$$failed\n  $$*"; }; \
 	run $(MAKE) --no-print-directory grade-signoff-dir_bank; \
 	run $(MAKE) --no-print-directory grade-signoff-fisher_dir; \
+	run $(MAKE) --no-print-directory grade-scan-en-hold; \
 	run $(MAKE) --no-print-directory grade-flat-timing; \
 	run $(MAKE) --no-print-directory grade-check-targets; \
 	run $(MAKE) --no-print-directory grade-check-bumps; \

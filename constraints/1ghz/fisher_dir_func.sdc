@@ -73,7 +73,9 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 # capture: scan_en changes only between shift and a capture on the 10 ns
 # shift clock, so it settles long before the capture edge and is timed in
 # shift. The flow leaves it free, so that its port is buffered and its
-# paths get hold repair, with a setup budget that stands for shift (below).
+# paths into the clk registers get hold repair, with a setup budget that
+# stands for shift (below). Its hold into the pclk registers is timed in
+# shift, against its pclk budget there.
 # scan_in keeps the south budget. The RTL drives scan_out low, so no functional value leaves
 # through it, and the chains' last flops reach it only in shift: its setup
 # is timed there, on the 10 ns clock, and its hold check stays here.

@@ -90,6 +90,12 @@ set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[23]}]
 set_output_delay {*}$apb_outside -max 4000 [get_ports {scan_out[23]}]
 set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[23]}]
 
+# The tester drives scan_en against both shift clocks, so it has the same
+# budget against pclk too. Its paths launched from pclk into the pclk
+# registers are then no crossing, and their hold is timed.
+set_input_delay {*}$apb_outside -max 4000 -add_delay [get_ports scan_en]
+set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports scan_en]
+
 # Asynchronous resets
 # Each reset is sampled by a two-flop synchronizer in its own domain. Keep
 # the functional bound on the wire to the first stage and drop hold, which
@@ -111,9 +117,11 @@ set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
-# scan_en into the APB domain
-# scan_en is timed against clk, and its paths to the pclk registers would
-# fall under the crossing bound. It is no crossing: the tester drives it
-# against both shift clocks and holds it for whole shift periods, so bound
-# those paths by the 10 ns shift period instead.
-set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en] -to [get_clocks pclk]
+# scan_en between the clocks
+# Timed against both clocks, scan_en launches paths from each clock into the
+# registers of the other, which fall under the crossing bounds above.
+# scan_en is no crossing: the tester holds it for whole shift periods of both
+# clocks, so bound every path from it by the 10 ns shift period instead.
+# Each register's hold is timed from the launch of its own clock; the
+# crossings' hold false paths cover only the launch of the other clock.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports scan_en]

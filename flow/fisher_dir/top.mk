@@ -180,3 +180,30 @@ test-check-floorplan-fisher_dir:
 # Constraints of the top at every mode and corner, before routing
 early-fisher_dir: $(TOP)/place.def
 	signoff run signoff/fisher_dir.toml --early $(TOP)/place.def --out $(TOP)/signoff-early
+
+# Hold of scan_en into the APB-domain registers, at FF in shift
+# The script times it on the routed top with the FF parasitics of the top's
+# sign-off run, and fails when a pclk scan flop or clock gate that scan_en
+# reaches has no timed hold path from it. Its case takes the pclk input
+# delays of scan_en out of the shift constraints, and must fail.
+SCAN_EN_SIGNOFF ?= $(BUILD)/top/signoff-top
+SCAN_EN_SDC ?= $(SDC_DIR)/fisher_dir_shift.sdc
+SCAN_EN_NAME ?= scan_en_hold
+.PHONY: scan-en-hold-fisher_dir scan-en-hold-fisher_dir-case
+scan-en-hold-fisher_dir:
+	$(call run_pnr_script,$(TOP)/$(SCAN_EN_NAME).log,flow/fisher_dir/scan_en_hold.tcl,BLOCK=fisher_dir \
+	    BUILD_DIR=$(TOP) MACROS='$(MACROS_fisher_dir)' SCAN_EN_MODE=shift SCAN_EN_SDC=$(SCAN_EN_SDC) \
+	    SCAN_EN_SPEF=$(SCAN_EN_SIGNOFF)/parasitics/FF.spef SCAN_EN_OUT=$(TOP)/$(SCAN_EN_NAME).rpt)
+	@grep -A1 '^scan_en_hold:$$' $(TOP)/$(SCAN_EN_NAME).log | tail -1
+
+scan-en-hold-fisher_dir-case:
+	@mkdir -p $(TOP)
+	@grep -v -e '-add_delay \[get_ports scan_en\]' $(SCAN_EN_SDC) > $(TOP)/scan_en_hold_case.sdc
+	@test $$(( $$(wc -l < $(SCAN_EN_SDC)) - $$(wc -l < $(TOP)/scan_en_hold_case.sdc) )) -eq 2 \
+	    || { echo "scan-en-hold-fisher_dir-case: the case did not take out the two pclk delays of scan_en"; exit 1; }
+	@if $(MAKE) --no-print-directory scan-en-hold-fisher_dir SCAN_EN_SDC=$(TOP)/scan_en_hold_case.sdc \
+	    SCAN_EN_NAME=scan_en_hold_case > /dev/null 2>&1; then \
+	    echo "scan-en-hold-fisher_dir-case: the check passed without the pclk delays of scan_en"; exit 1; fi
+	@grep -E 'pclk pins have no timed hold path from scan_en' $(TOP)/scan_en_hold_case.log \
+	    || { tail -20 $(TOP)/scan_en_hold_case.log; echo "scan-en-hold-fisher_dir-case: failed for another reason"; exit 1; }
+	@echo "scan-en-hold-fisher_dir-case: the check fails without the pclk delays of scan_en"
