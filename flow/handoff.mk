@@ -225,6 +225,18 @@ integration-tables:
 TABLES_RELEASE_TOP_RUN ?= $(TABLES_RELEASE_RUN)
 TABLES_RELEASE_BANK_RUN ?= $(TABLES_RELEASE_RUN)
 TABLES_RELEASE_FLAT_RUN ?= $(TABLES_RELEASE_RUN)
+# Tables of ECO 2's top around ECO 1's bank, with the release's figures beside them
+.PHONY: integration-tables-eco2
+integration-tables-eco2:
+	python3 scripts/integration_tables.py --eco2 --top $(BUILD)/eco2/signoff-top --bank $(BUILD)/eco1/signoff-bank \
+	    --flat $(BUILD)/eco2/targets/flat --release-top $(BUILD)/top/signoff-top \
+	    --release-bank $(BUILD)/flow/signoff-bank --release-flat $(BUILD)/targets/flat \
+	    $(if $(TABLES_TOP_RUN),--top-run $(TABLES_TOP_RUN)) $(if $(TABLES_BANK_RUN),--bank-run $(TABLES_BANK_RUN)) \
+	    $(if $(TABLES_FLAT_RUN),--flat-run $(TABLES_FLAT_RUN)) \
+	    $(if $(TABLES_RELEASE_TOP_RUN),--release-top-run $(TABLES_RELEASE_TOP_RUN)) \
+	    $(if $(TABLES_RELEASE_BANK_RUN),--release-bank-run $(TABLES_RELEASE_BANK_RUN)) \
+	    $(if $(TABLES_RELEASE_FLAT_RUN),--release-flat-run $(TABLES_RELEASE_FLAT_RUN))
+
 .PHONY: integration-tables-1ghz
 integration-tables-1ghz:
 	python3 scripts/integration_tables.py --grade 1ghz --top $(BUILD)/1ghz/top/signoff-top \
