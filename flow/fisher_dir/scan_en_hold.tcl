@@ -151,12 +151,16 @@ foreach iterm [dict get $groups pclk] {
     }
 }
 note "pclk pins: $flops scan flops, $gates clock gates; [expr {$flops + $gates - [llength $untimed]}] with a timed hold path from scan_en, [llength $untimed] without"
+# Names are shown without the escapes that the timer needs
+proc shown {name} {
+    return [string map {\\ {}} $name]
+}
 foreach name [lsort $untimed] {
-    puts $report "untimed $name"
+    puts $report "untimed [shown $name]"
 }
 if {$worst ne ""} {
     lassign $worst slack name
-    note [format "worst hold %.1f ps at %s" $slack $name]
+    note [format "worst hold %.1f ps at %s" $slack [shown $name]]
     with_output_to_variable text {
         report_checks -from [get_ports scan_en] -to [get_pins $name] -path_delay min -format full_clock_expanded -digits 1
     }
