@@ -426,8 +426,8 @@ foreach {interface inputs outputs} $interfaces {
             foreach port $ports {
                 set key [list [get_full_name $port] $limit]
                 if {[dict exists $budgets $key]} {
-                    set port_delay [expr {$limit eq "max" ? max([join [dict get $budgets $key] ,]) \
-                        : min([join [dict get $budgets $key] ,])}]
+                    # A port timed against both clocks has one delay for each
+                    set port_delay [tcl::mathfunc::$limit {*}[dict get $budgets $key]]
                     lappend values [format %.0f $port_delay]
                 } elseif {[held_constant [list $port]]} {
                     incr held
