@@ -186,13 +186,15 @@ early-fisher_dir: $(TOP)/place.def
 # sign-off run, and fails when a pclk scan flop or clock gate that scan_en
 # reaches has no timed hold path from it. Its case takes the pclk input
 # delays of scan_en out of the shift constraints, and must fail.
+# SCAN_EN_MODE and SCAN_EN_SDC time another mode's constraints the same way.
 SCAN_EN_SIGNOFF ?= $(BUILD)/top/signoff-top
-SCAN_EN_SDC ?= $(SDC_DIR)/fisher_dir_shift.sdc
+SCAN_EN_MODE ?= shift
+SCAN_EN_SDC ?= $(SDC_DIR)/fisher_dir_$(SCAN_EN_MODE).sdc
 SCAN_EN_NAME ?= scan_en_hold
 .PHONY: scan-en-hold-fisher_dir scan-en-hold-fisher_dir-case
 scan-en-hold-fisher_dir:
 	$(call run_pnr_script,$(TOP)/$(SCAN_EN_NAME).log,flow/fisher_dir/scan_en_hold.tcl,BLOCK=fisher_dir \
-	    BUILD_DIR=$(TOP) MACROS='$(MACROS_fisher_dir)' SCAN_EN_MODE=shift SCAN_EN_SDC=$(SCAN_EN_SDC) \
+	    BUILD_DIR=$(TOP) MACROS='$(MACROS_fisher_dir)' SCAN_EN_MODE=$(SCAN_EN_MODE) SCAN_EN_SDC=$(SCAN_EN_SDC) \
 	    SCAN_EN_SPEF=$(SCAN_EN_SIGNOFF)/parasitics/FF.spef SCAN_EN_OUT=$(TOP)/$(SCAN_EN_NAME).rpt)
 	@grep -A1 '^scan_en_hold:$$' $(TOP)/$(SCAN_EN_NAME).log | tail -1
 
