@@ -407,15 +407,26 @@ that covers it.
        scan ports, ``scan_en`` among them with no case analysis on it, are
        timed in ``shift`` on the 10 ns clock, the bank's at the top's
        4,000 ps plus 300 ps of wire (``constraints/1ghz``);
-       ``scan_in`` keeps its functional budget too. The release's SDC files
-       are unchanged.
+       ``scan_in`` keeps its functional budget too. At the top ``scan_en``
+       has its shift budget against ``pclk`` as well as ``clk``, so its hold
+       into the APB scan flops and clock gates is timed from ``pclk``'s
+       launch and not under the crossings' hold false path, and every path
+       from it is bounded by the 10 ns shift period. The 800 MHz top's shift
+       SDC times ``scan_en`` the same way, with no case analysis on it.
      - The grade's sign-off of both levels in both modes and its flat timing
        in ``shift`` (grade-signoff-1, grade-signoff-2; with ``scan_en`` timed
        in ``shift`` since grade-scan-en-1, where timing-only runs of the
        earlier layouts failed on its port buffer and hold); the scan shift check
        on the grade's routed netlists (``make signoff-1ghz``, grade-signoff-2). The release's worst path is
        ``scan_en`` into the APB registers, +100.9 ps at the 1,250 ps bound,
-       which would miss by 149 ps at 1,000 ps (grade-signoff-1).
+       which would miss by 149 ps at 1,000 ps (grade-signoff-1). The hold of
+       ``scan_en`` into all 93 ``pclk`` scan flops and clock gates at FF in
+       ``shift``, on the routed top with sign-off's parasitics (``make
+       scan-en-hold-fisher_dir``, ``eco2-scan-en-hold``,
+       ``grade-scan-en-hold``, each with a case that takes the ``pclk``
+       delays out and must fail): +60.6 ps at the release's top, +61.2 ps at
+       ECO 2's and +103.4 ps at the grade's, where none of the 93 was timed
+       in either mode before (scan-en-hold-1, signoff-14).
    * - G2
      - 650 ps of external delay leave 310 ps on the slice's side of a west or
        east pin. The release used 394 ps on ``pt_w2e_out`` and 316 ps on

@@ -105,7 +105,7 @@ fisher_dir,bench_requests_per_kcycle,1000
 fisher_dir,cell_area_um2,5086.31
 fisher_dir,core_area_um2,64399.6
 fisher_dir,die_area_um2,64399.6
-fisher_dir,excepted_endpoints,518
+fisher_dir,excepted_endpoints,21368
 fisher_dir,exceptions,17
 fisher_dir,hold_slack_ns,0.009636
 fisher_dir,max_delays_ns,11.25
@@ -113,7 +113,7 @@ fisher_dir,period_ns,1.25
 fisher_dir,power_mw,286.094
 fisher_dir,setup_slack_ns,0.100922
 fisher_dir,synth_cells,18649
-fisher_dir,timed_endpoints,37288
+fisher_dir,timed_endpoints,44238
 fisher_dir,wire_length_um,489164
 fisher_dir-1ghz,bench_acks_per_kcycle,1000
 fisher_dir-1ghz,bench_apb_back_to_back_transfers,174
@@ -135,7 +135,7 @@ fisher_dir-1ghz,bench_requests_per_kcycle,1000
 fisher_dir-1ghz,cell_area_um2,5150.91
 fisher_dir-1ghz,core_area_um2,64399.6
 fisher_dir-1ghz,die_area_um2,64399.6
-fisher_dir-1ghz,excepted_endpoints,635
+fisher_dir-1ghz,excepted_endpoints,21302
 fisher_dir-1ghz,exceptions,19
 fisher_dir-1ghz,hold_slack_ns,0.00808
 fisher_dir-1ghz,max_delays_ns,11
@@ -189,7 +189,7 @@ fisher_dir-eco2,bench_requests_per_kcycle,1000
 fisher_dir-eco2,cell_area_um2,4875.57
 fisher_dir-eco2,core_area_um2,64399.6
 fisher_dir-eco2,die_area_um2,64399.6
-fisher_dir-eco2,excepted_endpoints,518
+fisher_dir-eco2,excepted_endpoints,21464
 fisher_dir-eco2,exceptions,17
 fisher_dir-eco2,hold_slack_ns,0.006708
 fisher_dir-eco2,max_delays_ns,11.25
@@ -197,7 +197,7 @@ fisher_dir-eco2,period_ns,1.25
 fisher_dir-eco2,power_mw,285.442
 fisher_dir-eco2,setup_slack_ns,0.148273
 fisher_dir-eco2,synth_cells,18780
-fisher_dir-eco2,timed_endpoints,37448
+fisher_dir-eco2,timed_endpoints,44430
 fisher_dir-eco2,wire_length_um,461696
 fisher_dir-spares,bench_acks_per_kcycle,1000
 fisher_dir-spares,bench_apb_back_to_back_transfers,153

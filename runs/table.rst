@@ -616,3 +616,14 @@ named in the first column.
      - 0 markers
      - as eco2-signoff-1 and grade-scan-en-1
      - as eco2-signoff-1 and grade-scan-en-1
+   * - `scan-en-hold-1 <scan-en-hold-1.rst>`_
+     - 2026-12-23
+     - 59e7fac
+     - the hold of ``scan_en`` into the 93 ``pclk`` registers at FF in shift: 0 timed on the old constraints at the release, ECO 2 and grade tops, all 93 timed on the new ones; ``make signoff --record`` on the unchanged layouts, SIGNOFF PASS at every configuration
+     - as signoff-13
+     - 0
+     - ``scan_en`` into ``pclk``: +60.6 (release top), +61.2 (ECO 2 top), +103.4 (grade top) (FF)
+     - not read
+     - 0 markers
+     - as signoff-13
+     - as signoff-13
