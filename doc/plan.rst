@@ -638,8 +638,10 @@ it after ECO 1.
        ``scan_in`` at 500 ps (600 ps at the bank); ``scan_out`` keeps only
        its hold check
    * - scan ports in ``shift``
-     - top 4,000 ps; bank 700 and 850 ps
-     - top 4,000 ps, ``scan_en`` included; bank 4,300 ps both ways
+     - top 4,000 ps, ``scan_en`` included against both clocks; bank 700 and
+       850 ps
+     - top 4,000 ps, ``scan_en`` included against both clocks; bank
+       4,300 ps both ways
    * - IR drop
      - bank 0.5%, top 2.0%
      - bank 0.6%, top 1.9%
@@ -673,9 +675,11 @@ budget. The slice has no at-speed capture, so in the grade ``scan_en`` is
 held at 0 in the functional mode at sign-off at both levels, and it settles
 long before a capture edge on the 10 ns shift clock. It is timed in shift,
 with no case analysis on it, at the top's 4,000 ps and at the bank's
-4,300 ps, so its tree to every scan flop and clock gate is timed, and its
-paths into the ``pclk`` registers are bounded by the 10 ns shift period in
-place of the crossing bound. The flow leaves it free at an input delay of
+4,300 ps, so its tree to every scan flop and clock gate is timed. At the top
+of both grades it has that budget against ``pclk`` as well as ``clk``, so
+its hold into the ``pclk`` registers is timed from ``pclk``'s launch, and
+every path from it is bounded by the 10 ns shift period in place of the
+crossing bounds. The flow leaves it free at an input delay of
 0 ps, so that its port is buffered and its paths get hold repair without
 steering setup repair toward a path that never runs at speed.
 ``scan_in`` keeps its functional budget, which it meets with room.
