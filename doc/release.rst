@@ -68,16 +68,24 @@ release 1.0).
        ``fisher_dir``, ``dir_bank-eco1``, ``fisher_dir-eco2``,
        ``dir_bank-1ghz`` and ``fisher_dir-1ghz``, each as a release run;
        every own script passed; nothing pending
+   * - 1.2.2 (``scan_en`` hold into ``pclk``)
+     - c6704ac
+     - signoff-14
+     - the layouts of release 1.2.1, byte for byte; the hold of
+       ``scan_en`` into the ``pclk`` registers timed in shift at every top;
+       SIGNOFF PASS at all six configurations, each as a release run; every
+       own script passed; nothing pending
 
 State of the work
 -----------------
 
-Release 1.2.1 (commit 75d5471) is signed off. One ``make signoff
-SIGNOFF_FLAGS=--release`` from an empty ``build/`` (signoff-13) rebuilt
-release 1.0.1 and the ECO 1 bank byte for byte, laid out ECO 2's top again
-around the ECO 1 bank, and laid out the 1.0 GHz grade again, and ended with
-every step passed, with SIGNOFF PASS at all six configurations as release
-runs. The 800 MHz slice that ships is the ECO 1 bank with the ECO 2 top.
+Release 1.2.2 (commit c6704ac) is signed off. One ``make signoff
+SIGNOFF_FLAGS=--release`` from an empty ``build/`` (signoff-14) rebuilt
+release 1.0.1, the ECO 1 bank, ECO 2's top and the 1.0 GHz grade byte for
+byte as signoff-13 laid them out, and ended with every step passed, with
+SIGNOFF PASS at all six configurations as release runs. Shift now times
+``scan_en`` against both clocks at every top, so its hold into the APB
+domain's scan flops and clock gates is checked. The 800 MHz slice that ships is the ECO 1 bank with the ECO 2 top.
 The released top of 1.0.1, and ECO 1's top built on it, take the
 lowest-numbered finished transaction first and keep no completion bound:
 they are rebuilt and signed off as the base of the ECOs and the reference
@@ -86,7 +94,7 @@ eco2-bench-cases``), and ECO 1's top is no longer signed off by ``make
 signoff``. The RTL is frozen at commit 7ef6002 (run rtl-freeze) and locked
 since release 1.0; ECO 1 and ECO 2 are patches in ``eco/``.
 
-.. list-table:: Sign-off by grade and level (signoff-13, commit 75d5471)
+.. list-table:: Sign-off by grade and level (signoff-14, commit c6704ac)
    :header-rows: 1
 
    * - Grade
@@ -140,10 +148,11 @@ SRAMs and the south pins, and a 10.968 um gap between the north banks holds
 the APB slave. No top signal crosses a bank. The picture of the routed top
 in the README is that of signoff-2, with the four bank copies merged, and
 the bank alone is in ``doc/images/dir_bank.png`` (signoff-2). The final DEFs
-of signoff-4, signoff-6, signoff-8, signoff-10, signoff-11, signoff-12 and
-signoff-13 are byte for byte those of signoff-2. ECO 2's routed top is in
-``doc/images/fisher_dir_eco2.png`` (eco2-signoff-1), and the grade's routed
-top and bank are in ``doc/images/fisher_dir_1ghz.png`` and
+of signoff-4, signoff-6, signoff-8, signoff-10, signoff-11, signoff-12,
+signoff-13 and signoff-14 are byte for byte those of signoff-2, and
+signoff-14's ECO 2 and grade DEFs are those of signoff-13. ECO 2's routed
+top is in ``doc/images/fisher_dir_eco2.png`` (eco2-signoff-1), and the
+grade's routed top and bank are in ``doc/images/fisher_dir_1ghz.png`` and
 ``doc/images/dir_bank_1ghz.png`` (grade-scan-en-1).
 
 The cells of release 1.0.1 (signoff-2) against the first estimates of
@@ -170,6 +179,16 @@ Closed
   4,000 ps and the bank's 4,300 ps, with no case analysis on it; the flow
   buffers its port and repairs hold on its paths (grade-scan-en-1,
   signoff-13).
+- The hold of ``scan_en`` into the 93 ``pclk`` scan flops and clock gates is
+  timed in shift at every top: both shift SDC files give ``scan_en`` its
+  4,000 ps against ``pclk`` as well as ``clk`` and bound every path from it
+  by the 10 ns shift period, and the 800 MHz one holds it at no constant.
+  Worst hold at FF is +60.6 ps at release 1.0.1's top, +61.2 ps at ECO 2's
+  and +103.4 ps at the grade's; on the old constraints none of the 93 was
+  timed in either mode. ``make scan-en-hold-fisher_dir``, ``make
+  eco2-scan-en-hold`` and ``make grade-scan-en-hold`` check it on the routed
+  tops, each with a case that takes the ``pclk`` delays out and must fail
+  (scan-en-hold-1, signoff-14).
 - The 1.0 GHz grade's constraints (``constraints/1ghz``), settings and make
   targets, with the release's SDC files and settings unchanged and its
   DEFs rebuilt byte for byte. The grade bank is signed off at 1.0 ns with
@@ -239,8 +258,8 @@ Closed
   ordered by corner at every point of every delay table (``make
   view-corners``, signoff-4, signoff-6 and signoff-8), so no fast view
   carries slow delays.
-- CI (``make test``) passes, 22 of 22 targets in about 6 minutes on commit
-  75d5471 from a fresh clone with an empty home (``.ci/run``), with the
+- CI (``make test``) passes, 22 of 22 targets in about 8 minutes on commit
+  c6704ac from a fresh clone with an empty home (``.ci/run``), with the
   function checks of the release's levels, of the ECO 1 bank and of ECO 2's
   top, the six- and seven-way runs and the bad cases of the view-order
   check, the GDS merge, the bump check and the reference model's state
@@ -249,7 +268,7 @@ Closed
 Open
 ~~~~
 
-Nothing is pending (signoff-13). Release 1.3, the spare base, is deferred
+Nothing is pending (signoff-14). Release 1.3, the spare base, is deferred
 and not shipped: its layouts were signed off at ``dir_bank-spares`` and
 ``fisher_dir-spares`` (spares-base-1), but they carry release 1.0.1's
 transaction table without ECO 2, and the metal-only ECO on them was not
@@ -267,7 +286,7 @@ None of these is a failure.
 - The testbench's reference model expects an unblock within 48 cycles of a
   transaction's last acknowledgment, where the specification now allows
   140, so a run that meets the bound but unblocks later than 48 cycles
-  could be flagged. No sign-off run was flagged (signoff-13).
+  could be flagged. No sign-off run was flagged (signoff-14).
 - The completion-bound case samples its line every 8 cycles and was seen to
   fail only on the release's table, not on a design with a late unblock but
   an early GrantM.
@@ -277,8 +296,11 @@ None of these is a failure.
   39 ps less than before grade-scan-en-1, with five hold buffers on the
   worst bit; the later mean clock arrival behind it (398 ps against
   356 ps) was not traced.
-- In both grades the hold of ``scan_en`` into the ``pclk`` registers falls
-  under the crossings' hold false path, so it is timed in no mode.
+- The layout flow times ``scan_en`` against ``clk`` only, so it repairs no
+  hold into the ``pclk`` registers. Sign-off times that hold in shift, and
+  it is met by the delay of the buffer tree that the flow built for the
+  ``clk`` side (+60.6, +61.2 and +103.4 ps at the three tops,
+  scan-en-hold-1).
 - Hold at FF is about 10 ps on scan paths between leaves of the clock tree
   (+9.6 ps at the top and +10.0 ps at the bank in release 1.0.1).
 - The clock arrival across a bank port is 26.0 ps against the project's own
@@ -308,6 +330,30 @@ None of these is a failure.
   the first 100, 2,232 over 2,000). The model still branches on every way
   that a grant may have taken, since keeping a placement open would need a
   symbolic pseudo-LRU word (model-states-1).
+
+Release 1.2.2
+-------------
+
+Release 1.2.2 mends a gap of the tops' constraints. ``make signoff
+SIGNOFF_FLAGS=--release`` on commit c6704ac (runs/signoff-14.rst) ended
+with every step passed, with SIGNOFF PASS at all six configurations as
+release runs and every final DEF byte for byte that of signoff-13.
+
+- ``scan_en`` had its input delays against ``clk`` only, so its paths into
+  the ``pclk`` registers fell under the crossings' hold false path in every
+  mode, and the 800 MHz shift SDC held it at 1: its hold into the APB
+  domain's 91 scan flops and 2 clock gates was timed in no mode at any top.
+  Both shift SDC files now give it the scan budget against ``pclk`` too and
+  bound every path from it by the shift period, and the 800 MHz shift mode
+  times it as a signal. No repair was needed (scan-en-hold-1). The
+  functional SDC files are unchanged but for a comment.
+- Flat timing reads a port with delays against two clocks.
+- The integration notes give the status and interface slack of ECO 2's top
+  with ECO 1's bank from their own runs, and the grade's tables are those of
+  this run.
+
+CI passed 22 of 22 targets on commit c6704ac. Not run or resting on
+estimates: as for release 1.2.1 below.
 
 Release 1.2.1
 -------------

@@ -627,3 +627,14 @@ named in the first column.
      - 0 markers
      - as signoff-13
      - as signoff-13
+   * - `signoff-14 <signoff-14.rst>`_
+     - 2026-12-23
+     - c6704ac
+     - release 1.2.2: one ``make signoff --release`` from an empty build, every step passed; SIGNOFF PASS at all six configurations, each as a release run, with the hold of ``scan_en`` into the ``pclk`` registers timed at every top; final DEFs as signoff-13
+     - +100.9 (top), +73.0 (bank), +148.3 (ECO 2 top), +87.4 (ECO 2 flat); grade +48.4 (top), +66.6 (bank), +51.6 (flat)
+     - 0
+     - +9.6 / +10.0 / +6.7 / +6.7 (FF); grade +8.1 / +10.2 / +7.9 (FF)
+     - not read
+     - 0 markers
+     - as eco2-signoff-1 and grade-scan-en-1
+     - as eco2-signoff-1 and grade-scan-en-1
